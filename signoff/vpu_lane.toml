@@ -22,6 +22,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# LANE TESTBENCH
+# The top never holds the lane's reset for a single cycle, and its spine reads xs_* only in the
+# cycle after a cross-lane beat. This bench drives the lane's own ports to reach both cases.
+[[extra_bench]]
+top = "vpu_lane_tb"
+files = ["tb/vpu_lane_tb.sv"]
+plusargs = ["+lane_id=0 +seed=1", "+lane_id=3 +seed=2"]
+
 # PORT BUDGETS
 # Set once for all four instances. Inputs arrive by 60% of the period and no earlier than the
 # fastest spine-side arrival (25 ps); outputs leave by 50%. Bank read data come from the macros
