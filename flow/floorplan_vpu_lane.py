@@ -126,10 +126,12 @@ if missing or extra:
 
 span_low, span_high = core[1] + 1.0, core[3] - 1.0
 step = (span_high - span_low) / len(ordered)
+# A pin is as tall as its layer's wire: M2 takes 0.018 um (its rectangle-only rule allows no
+# other width, and the top's router found no access to 0.024 um M2 pins, DRT-0073), M4 0.024 um.
 for index, (layer, name) in enumerate(ordered):
     y = span_low + (index + 0.5) * step
     tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{0 {y:.3f}}} "
-        f"-pin_size {{{plan.LANE_PIN_DEPTH} 0.024}} -force_to_die_boundary -placed_status")
+        f"-pin_size {{{plan.LANE_PIN_DEPTH} {plan.LANE_PIN_WIDTH[layer]}}} -force_to_die_boundary -placed_status")
 
 # CLOCK TAP
 # The clock pin is the tap of the top's H-tree: M5, mid-height. Its x is moved to the register

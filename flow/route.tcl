@@ -2,11 +2,6 @@ source flow/load.tcl
 read_guides $::env(B)/5_1_grt.guide
 if {$::env(LEVEL) eq "vpu_top"} {
   source flow/htree_guides.tcl
-
-  # The lane's M2 pins are 0.024 um tall, which is no legal M2 width, and the lane's M3 blockage
-  # leaves no via access, so no M2 pin had an access point (DRT-0073). The rectangle-only rule
-  # of M2 is lifted for the top's router alone, and sign-off's DRC judges the result.
-  [[ord::get_db_tech] findLayer M2] setRectOnly 0
 }
 
 # DETAILED ROUTE
