@@ -12,7 +12,9 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid lane -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 add_pdn_connect -grid lane -layers {M1 M2}
-add_pdn_connect -grid lane -layers {M2 M5}
+# Two via columns a crossing keep the stacks to about two M3 tracks under each strap: the full
+# strap width blocked six of every 37 M3 tracks and left the lane's detailed route congested.
+add_pdn_connect -grid lane -layers {M2 M5} -max_columns 2
 
 # MACRO GRIDS
 # The lane's M5 straps run on over the macros and connect to their M4 stripes where they cross.
