@@ -164,6 +164,9 @@ repair_clock_nets
 estimate_parasitics -placement
 # Only hold is repaired here. On the lane, setup repair of 520 endpoints at -268 ps (paths some
 # 40 gates deep) ran for 40 minutes without finishing a pass, bounded or not.
+# The delay cells (HB*xp67) give two to three times a BUFx2's delay in the same kind of cell, so
+# the lane's port and macro inputs take fewer hold cells. The general *xp* exclusion bars them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
