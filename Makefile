@@ -21,11 +21,13 @@ OPENROAD_PY := openroad -python -threads $(THREADS) -exit
 ifeq ($(LEVEL),vpu_top)
 SYNTH_BLACKBOXES := vpu_lane
 # The top is linked and placed against views of the placed lane, and clocked and routed against
-# views of the routed lane, so that it can be placed while the lane is routed.
+# views of the clocked lane, so that it can be built while the lane is routed. Sign-off and flat
+# timing read the routed lane's views.
 EARLY_B    := $(LANE_B)/early
+CLOCKED_B  := $(LANE_B)/clocked
 LEVEL_LEFS := $(EARLY_B)/vpu_lane.lef
 PLACE_LIBS := $(addprefix $(EARLY_B)/vpu_lane_,slow.lib fast.lib typical.lib)
-LEVEL_LIBS := $(addprefix $(LANE_B)/vpu_lane_,slow.lib fast.lib typical.lib)
+LEVEL_LIBS := $(addprefix $(CLOCKED_B)/vpu_lane_,slow.lib fast.lib typical.lib)
 else
 SYNTH_BLACKBOXES :=
 LEVEL_LEFS :=
@@ -178,8 +180,9 @@ $(B)/5_1_grt.odb: $(B)/grt.hash
 	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=flow/route_global.tcl $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
 
 # DETAILED ROUTE
-# A first pass may stop the detailed router early and keep its violations, to measure the rest
-DROUTE_END_ITER ?= 64
+# The detailed router stops after a set number of passes and keeps what violations remain, so
+# that every level reaches GDS and sign-off in one working day. Ten passes bound the lane's run.
+DROUTE_END_ITER ?= 10
 
 $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(B)/5_1_grt.guide flow/route.tcl flow/htree_guides.tcl $(TIMING_INPUTS) \
@@ -237,13 +240,26 @@ $(EARLY_B)/vpu_lane.lef: $(EARLY_B)/views.hash
 
 $(PLACE_LIBS): $(EARLY_B)/vpu_lane.lef
 
+# Views of the clocked lane, for the top's tree and routing
+$(CLOCKED_B)/views.hash: $(LANE_B)/4_cts.odb FORCE
+	@mkdir -p $(CLOCKED_B)
+	@$(STAMP) $@ $< flow/views.tcl flow/run.tcl constraints/vpu_lane_func.sdc
+
+$(CLOCKED_B)/vpu_lane.lef: $(CLOCKED_B)/views.hash
+	for corner in slow fast typical; do \
+	  LEVEL=vpu_lane B=$(CLOCKED_B) DB_IN=$(LANE_B)/4_cts.odb VIEW_CORNER=$$corner \
+	    STAGE=flow/views.tcl $(OPENROAD) -log $(CLOCKED_B)/views_$$corner.log flow/run.tcl || exit 1; \
+	done
+
+$(LEVEL_LIBS): $(CLOCKED_B)/vpu_lane.lef
+
 $(LANE_B)/3_place.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane place
 
 $(LANE_B)/6_final.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane finish
 
-$(LANE_B)/clock_latency.txt: FORCE
+$(LANE_B)/clock_latency.txt $(LANE_B)/4_cts.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane cts
 
 $(LANE_B)/ir_VDD.csv: FORCE

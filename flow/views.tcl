@@ -9,7 +9,7 @@ foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
 # write_timing_model would count a port's driver into every arc, so the views are written
 # without any. The model's arcs are tables over the input slew, which the top then supplies.
 proc set_driving_cell {args} {}
-set ::clock_tree_built [string match *6_final.odb $::env(DB_IN)]
+set ::clock_tree_built [regexp {(4_cts|6_final)\.odb$} $::env(DB_IN)]
 read_sdc constraints/vpu_lane_func.sdc
 # Views of the routed lane carry its extracted wires; earlier ones an estimate from placement.
 if {[string match *6_final.odb $::env(DB_IN)]} {
