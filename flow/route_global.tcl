@@ -2,11 +2,12 @@ source flow/load.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 
-# The lane still overflowed after 57 extra iterations at an adjustment of 0.25, and routed
-# without overflow at 0.10 (M3 65.6%, M2 50.0%).
+# The lane's first placement still overflowed after 57 extra iterations at an adjustment of
+# 0.25. At 0.10 it routed without overflow, but the detailed router then met the real capacity
+# (86,522 violations after its first pass).
 if {$::env(LEVEL) eq "vpu_lane"} {
   set top_layer M5
-  set adjustment 0.10
+  set adjustment 0.15
 } else {
   set top_layer M7
   set adjustment 0.25
@@ -14,7 +15,7 @@ if {$::env(LEVEL) eq "vpu_lane"} {
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
-global_route -congestion_iterations 30 -congestion_report_file $::env(B)/5_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(B)/5_1_grt_congestion.rpt -verbose
 
 # NO REPAIR
 # Setup repair of the lane at this stage (538 endpoints, WNS -622 ps in its own view) had not
