@@ -84,3 +84,61 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched by location after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_req"]
+to = ["u_ring_core.u_req_sync.meta"]
+reason = "ring request level, taken into clk by the two-flop vpu_sync2 u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.core_ack"]
+to = ["u_ring.u_ack_sync.meta"]
+reason = "core acknowledge level, taken back into ring_clk by the two-flop vpu_sync2 u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.port_en"]
+to = ["u_reset.u_core_flag_sync.meta"]
+reason = "port enable level, taken into ring_clk by the two-flop vpu_sync2 u_core_flag_sync and read there as the core-in-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_write", "u_ring.access_data"]
+to = ["u_ring_core.cscratch"]
+reason = "write flag and write data are held while core_req is high, and cscratch loads only on start, which follows u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_addr"]
+to = ["u_ring_core.core_rdata"]
+reason = "address is held while core_req is high, and the read hold register loads only on start, which follows u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.core_rdata"]
+to = ["u_ring.access_data"]
+reason = "read hold register loads only on start and stays put while core_ack is high, and the ring samples it only once u_ack_sync shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released into clk by the two-flop vpu_rst_sync u_core_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.meta_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, released into ring_clk by the two-flop vpu_rst_sync u_ring_sync"
+
+# Shift mode bypasses both reset synchronizers, so the resets reach their flops unsynchronized.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the reset pins past vpu_rst_sync so that the tester drives rst_n and ring_rst_n directly"
