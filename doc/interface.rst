@@ -639,3 +639,14 @@ The encoding of the command fields (lane op codes and forward-source codes)
 belongs to ``rtl/vpu_lane_pkg.sv``. ``scan_in`` and ``scan_out`` are timed in mode
 ``shift`` only, and ``test_mode`` and ``lane_id`` are constant in every timing
 mode.
+
+Element ``e`` of the lane's pair (element number ``{lane_id, e}`` of the beat) is
+enabled when its number is at most ``vlast``, the beat's last active element,
+and, with ``me`` set, when its bit of mask ``m[mid]`` for this beat is set. With
+``merge`` set, a disabled element keeps the register's old value. Without it,
+every element of the row is written. The ``ex_``, ``ldw_`` and ``pmw_`` groups
+use these fields alike.
+
+The lane registers ``rst_in`` before use, so it leaves reset one cycle after the
+spine. A command on the ports in the first cycle with ``rst_in`` low is
+dropped.
