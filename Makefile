@@ -180,9 +180,10 @@ $(B)/5_1_grt.odb: $(B)/grt.hash
 	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=flow/route_global.tcl $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
 
 # DETAILED ROUTE
-# The detailed router stops after a set number of passes and keeps what violations remain, so
-# that every level reaches GDS and sign-off in one working day. Ten passes bound the lane's run.
-DROUTE_END_ITER ?= 10
+# The detailed router stops after pass number DROUTE_END_ITER (counted from 0) and keeps what
+# violations remain, so that every level reaches GDS and sign-off in one working day. Each of the
+# lane's passes takes about 45 minutes on 9 threads.
+DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),2,10)
 
 $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(B)/5_1_grt.guide flow/route.tcl flow/htree_guides.tcl $(TIMING_INPUTS) \
