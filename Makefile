@@ -182,8 +182,9 @@ $(B)/5_1_grt.odb: $(B)/grt.hash
 # DETAILED ROUTE
 # The detailed router stops after pass number DROUTE_END_ITER (counted from 0) and keeps what
 # violations remain, so that every level reaches GDS and sign-off in one working day. Each of the
-# lane's passes takes about 45 minutes on 9 threads.
-DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),2,10)
+# lane's passes takes about 45 minutes on 9 threads. The top's first pass took 54 minutes on 6
+# threads and its third had not ended after 15 more, so the top stops after its first.
+DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),2,0)
 
 $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(B)/5_1_grt.guide flow/route.tcl flow/htree_guides.tcl $(TIMING_INPUTS) \
