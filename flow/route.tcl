@@ -7,9 +7,19 @@ if {$::env(LEVEL) eq "vpu_top"} {
 # DETAILED ROUTE
 detailed_route -output_drc $::env(B)/5_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
+# The routed database is kept before fill, so that a failure there costs no routing.
+write_db $::env(B)/5_2_droute.odb
+
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows carry the implant of each threshold flavour, so each needs fillers of its own
+# (DPL-0050 with the LVT set alone).
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
