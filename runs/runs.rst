@@ -137,6 +137,78 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - not run
      - as the clock tree
+   * - lane, second pass: delay cells, two-column via stacks
+     - 18a7702
+     - placement
+     - +43.8
+     - 0.0
+     - +8.8
+     - not run
+     - not run
+     - 8,401 um2 design, 53%
+   * - lane, second pass
+     - 18a7702
+     - clock tree
+     - -23.0
+     - -0.4
+     - +3.4
+     - not run
+     - not run
+     - 8,716 um2 design, 55%
+   * - lane, second pass, adjustment 0.15
+     - 18a7702
+     - global route
+     - -582.8
+     - -219.4
+     - -49.0
+     - 0
+     - not run
+     - as the clock tree
+   * - lane, second pass, three router passes
+     - 18a7702
+     - detailed route, database lost at fill
+     - not read
+     - not read
+     - not read
+     - 0
+     - 60,767
+     - as the clock tree
+   * - top against clocked-lane views
+     - 18a7702
+     - placement
+     - +63.4
+     - 0.0
+     - -11.5
+     - not run
+     - not run
+     - 73,142 um2 design, 82%
+   * - top against clocked-lane views
+     - 18a7702
+     - clock tree
+     - -180.8
+     - -6.5
+     - +3.8
+     - not run
+     - not run
+     - 73,481 um2 design, 83%
+   * - top against clocked-lane views
+     - 18a7702
+     - global route
+     - -213.0
+     - -8.7
+     - -2.3
+     - 0
+     - not run
+     - as the clock tree
+   * - top, ten router passes allowed
+     - 18a7702
+     - detailed route, stopped in pass 2
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6,081 after pass 1
+     - as the clock tree
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -160,3 +232,7 @@ Records:
   routing and the lane pin access.
 * `full_pass.rst <full_pass.rst>`_: where each level stopped in the first full
   pass, what failed and what went unchecked.
+* `lane_second_pass.rst <lane_second_pass.rst>`_: where the lane was crowded,
+  the delay cells and via stacks that relieved it, and the trials dropped.
+* `second_route.rst <second_route.rst>`_: both levels' second detailed route
+  and the filler failure that lost it.

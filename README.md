@@ -21,10 +21,11 @@ description [doc/interface.rst](doc/interface.rst), and the review of the plan
 The design is **not signed off**. The RTL is frozen at commit 18a7702 with the
 lane outline 112.32 x 144.72 um (16,255 um2) and the die 304.992 x 295.920 um
 (doc/plan.rst). Both levels have their clock trees and are globally routed
-without overflow. Detailed routing of the lane left 86,522 violations after its
-first pass and was stopped in its second; the top's was stopped in its first.
-No GDS and no whole `signoff run` exists yet at either level
-(runs/full_pass.rst, signoff/pending).
+without overflow. The lane's detailed route does not converge at this outline:
+60,767 violations remained after three passes, and that database was lost at
+filler placement, as was the top's first pass. No GDS and no whole
+`signoff run` exists yet at either level (runs/second_route.rst,
+signoff/pending).
 
 Targets and results
 -------------------
@@ -41,7 +42,7 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | ALU use, forwarded in the lane | at most 1 cycle | 1 | bench `test=latency` |
 | DMA wait under a one-bank vector stream | 16 cycles plus a read-modify-write | 17 | bench `test=dma` |
 | line and branch coverage | at least 90% each | 100% and 99.85% (one branch needs `test_mode`) | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 (commit 7a3b416) | `signoff run --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 with the lane bench (commit 1ad8dcb) | `signoff run --only mutants` |
 | no control output unknown after reset | none | none in 400 cycles | `scripts/sim_fourstate.sh` |
 | cells per lane | about 27,000 planned, at most 54,000 | 40,344 at synthesis | runs/lane_timing.rst |
 | cells of the top's own logic | about 18,000 planned, at most 36,000 | 57,123, **missed** (RTL 5b439cb) | runs/top_place.rst |
@@ -50,16 +51,16 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | lane outline, height over width | about 1.3 | 112.32 x 144.72 um, 1.29 | runs/outline_freeze.rst |
 | channel between partitions | at most 10 um | 6.48 um | runs/outline_freeze.rst |
 | lane setup at SS, placed | aim -62 ps | +53.9 ps | runs/lane_timing.rst |
-| lane setup at SS after the tree | aim -62 ps | -26.5 ps (placement parasitics) | runs/lane_cts.rst |
-| lane setup at SS, global route | 0 at sign-off | -622.2 ps with the router's parasitics, **cause open** | runs/lane_route.rst |
-| top setup at SS, placed | aim -62 ps | +70.8 ps | runs/runs.rst |
-| detailed route | no violation | lane 86,522 violations after the first of three passes, stopped; top stopped in its first pass | runs/lane_route.rst, runs/top_route.rst |
-| global route | no overflow | lane 0 at an adjustment of 0.10 (M3 64.9%); top 0 (M3 45.1%, M7 6.2%) | runs/lane_route.rst, runs/top_route.rst |
+| lane setup at SS after the tree | aim -62 ps | -23.0 ps (placement parasitics) | runs/lane_second_pass.rst |
+| lane setup at SS, global route | 0 at sign-off | -582.8 ps with the router's parasitics | runs/lane_second_pass.rst |
+| top setup at SS, placed | aim -62 ps | +63.4 ps against the placed lane's views | runs/runs.rst |
+| detailed route | no violation | lane 60,767 violations after three passes, **does not converge**; top 6,081 after two of ten passes, stopped | runs/second_route.rst |
+| global route | no overflow | lane 0 at an adjustment of 0.15 (M3 65.6%); top 0 (M3 44.4%, M7 6.3%) | runs/lane_second_pass.rst, runs/second_route.rst |
 | H-tree symmetric about the spine axis | taps at the same point in every lane | taps 72.300 um either side of the axis | runs/top_route.rst |
-| lane register arrivals (part of the flat skew) | 100 ps flat skew | 245.5 to 362.2 ps, 116.7 ps spread, **missed** | runs/lane_cts.rst |
-| hold buffers | under 10% of cell area | lane 3,666 after the tree; share on the routed levels not measured yet | runs/lane_cts.rst |
+| lane register arrivals (part of the flat skew) | 100 ps flat skew | 276.6 to 366.7 ps after the tree, 90.1 ps spread | runs/lane_second_pass.rst |
+| hold buffers | under 10% of cell area | 1,824 in the lane and 1,238 in the top after the tree; share on routed levels not measured yet | runs/lane_second_pass.rst |
 | port budgets and modes (`func`, `shift`) | the limits files | early check passes at both levels | `make ci` |
-| static IR drop, estimate on the placed levels | 1.0% lane, 2.0% top | lane 0.73% VDD, 0.91% VSS; top 1.08% VDD, 1.40% VSS (RTL 5b439cb) | runs/top_place.rst |
+| static IR drop, estimate on the placed levels | 1.0% lane, 2.0% top | lane 0.44% VDD, 0.43% VSS; top 1.08% VDD, 1.40% VSS (RTL 5b439cb) | runs/lane_second_pass.rst, runs/top_place.rst |
 | H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | not measured on routed levels yet | `scripts/clock_tree_report.tcl` |
 | flat timing at SS and FF with parasitics | no violation | not run yet | `scripts/flat_sta.tcl` |
 | scan shift through every chain | every bit after the chain's length | passed on an earlier stitched lane; not run on the final netlists yet | `scripts/scan_shift_sim.sh` |
@@ -79,6 +80,10 @@ every own check against the bad input that it must fail. It passed in 44 minutes
 in a clean clone at commit 6a7a0ce, run at low priority beside a 12-thread
 detailed route.
 
+The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
+the lane's mutants and coverage. It checks the multiplier, the cross-lane source
+and one reset case only.
+
 The flow, level by level (each stage writes a database under build/flow/LEVEL and
 reruns when the content of its inputs changes):
 
@@ -91,7 +96,8 @@ reruns when the content of its inputs changes):
     make signoff                   # both levels to GDS, signoff run on each, the own scripts
 
 The top is placed against views of the placed lane and clocked and routed against
-views of the routed lane. `make signoff` takes hours and runs outside CI.
+views of the clocked lane; sign-off reads the routed lane's views. `make signoff`
+takes hours and runs outside CI.
 
 Tools: the project needs the installed `signoff` command (its sign-off), OpenROAD,
 Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, with the
