@@ -76,9 +76,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
-every own check against the bad input that it must fail. It passed in 44 minutes
-in a clean clone at commit 6a7a0ce, run at low priority beside a 12-thread
-detailed route.
+every own check against the bad input that it must fail. It passed in 20 minutes
+in a clean clone at commit 18def1b, beside a 6-thread detailed route.
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source
