@@ -181,10 +181,11 @@ $(B)/5_1_grt.odb: $(B)/grt.hash
 
 # DETAILED ROUTE
 # The detailed router stops after pass number DROUTE_END_ITER (counted from 0) and keeps what
-# violations remain, so that every level reaches GDS and sign-off in one working day. Each of the
-# lane's passes takes about 45 minutes on 9 threads. The top's first pass took 54 minutes on 6
-# threads and its third had not ended after 15 more, so the top stops after its first.
-DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),2,0)
+# violations remain, so that every level reaches GDS and sign-off in one working day. The lane's
+# first pass takes about 45 minutes on 8 threads and its second and third took off only a quarter
+# of the violations in two hours, so the lane stops after its first. The top's second pass cut its
+# violations from 28,664 to 6,081, so the top stops after its second.
+DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),0,1)
 
 $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(B)/5_1_grt.guide flow/route.tcl flow/htree_guides.tcl $(TIMING_INPUTS) \
@@ -327,10 +328,12 @@ ci-own:
 	scripts/check_bad_cases.sh
 
 # PICTURES
-# The routed level is drawn from its GDS, metal layers only.
+# The routed level is drawn from its GDS, metal layers only. The top's M8 and M9 mesh would hide
+# its signal wiring, so it is left out there.
 .PHONY: picture-routed
 picture-routed: $(B)/6_final.gds
-	klayout -zz -r flow/picture_gds.py -rd gds=$(B)/6_final.gds -rd png=$(B)/routed.png -rd width=480
+	klayout -zz -r flow/picture_gds.py -rd gds=$(B)/6_final.gds -rd png=$(B)/routed.png -rd width=480 \
+	  $(if $(filter vpu_top,$(LEVEL)),-rd layers="19 20 30 40 50 60 70")
 
 
 # A small PNG of the placed level for runs/; the top is drawn with each lane's own placement.
@@ -367,16 +370,17 @@ signoff-own:
 	@mkdir -p $(OWN_OUT)
 	@failed=0; \
 	for corner in slow fast; do \
+	  extracted=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  CORNER=$$corner SDC=constraints/vpu_top_func.sdc \
 	  TOP_NETLIST=$(SIGNOFF_OUT)/vpu_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/vpu_lane/layout/final.v \
-	  TOP_SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$corner.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
-	    openroad -no_init -exit -threads $(SIGNOFF_THREADS) scripts/flat_sta.tcl > $(OWN_OUT)/flat_sta_$$corner.log 2>&1 \
+	  TOP_SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$extracted.spef LANE_SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$extracted.spef \
+	    sta -no_init -no_splash -exit -threads $(SIGNOFF_THREADS) scripts/flat_sta.tcl > $(OWN_OUT)/flat_sta_$$corner.log 2>&1 \
 	    || { echo "flat_sta $$corner failed"; failed=1; }; \
-	  CLOCK_DB=$(LANE_B)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$corner.spef \
+	  CLOCK_DB=$(LANE_B)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/vpu_lane/parasitics/$$extracted.spef \
 	  LATENCY_OUT=build/checks/clock/vpu_lane_$${corner}_latency.txt \
 	    openroad -no_init -exit -threads $(SIGNOFF_THREADS) scripts/clock_tree_report.tcl > $(OWN_OUT)/clock_lane_$$corner.log 2>&1 \
 	    || { echo "clock_tree_report lane $$corner failed"; failed=1; }; \
-	  CLOCK_DB=$(TOP_B)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$corner.spef \
+	  CLOCK_DB=$(TOP_B)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_OUT)/vpu_top/parasitics/$$extracted.spef \
 	  LANE_LIBS=$(LANE_B)/vpu_lane_$$corner.lib \
 	    openroad -no_init -exit -threads $(SIGNOFF_THREADS) scripts/clock_tree_report.tcl > $(OWN_OUT)/clock_top_$$corner.log 2>&1 \
 	    || { echo "clock_tree_report top $$corner failed"; failed=1; }; \
