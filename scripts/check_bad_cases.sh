@@ -57,6 +57,14 @@ expect flat_sta 1 "FAIL negative slack: .*hold_spine_to_lane_fast" \
   TOP_SPEF="$OUT"/flat/bad_flat_top.spef LANE_SPEF="$OUT"/flat/bad_flat_lane.spef SDC="$OUT"/flat/bad_flat.sdc \
   sta -no_init -exit -threads "$THREADS" scripts/flat_sta.tcl
 
+# The same top with the wire of a loaded net left out of its SPEF
+awk '$1 == "*D_NET" && $2 == "din" {skip = 1} skip && /^\*END/{skip = 0; next} !skip' "$OUT"/flat/bad_flat_top.spef \
+  > "$OUT"/flat/bad_flat_top_cut.spef
+expect flat_sta_unannotated 2 "ERROR 1 loaded drivers without parasitics" \
+  env CORNER=fast TOP_NETLIST="$OUT"/flat/bad_flat_top.v LANE_NETLIST="$OUT"/flat/bad_flat_lane.v \
+  TOP_SPEF="$OUT"/flat/bad_flat_top_cut.spef LANE_SPEF="$OUT"/flat/bad_flat_lane.spef SDC="$OUT"/flat/bad_flat.sdc \
+  sta -no_init -exit -threads "$THREADS" scripts/flat_sta.tcl
+
 # SCAN SHIFT
 expect scan_shift 1 "^MISMATCH chain 1" \
   env OUT="$OUT"/scan scripts/scan_shift_sim.sh vpu_lane tests/cases/bad_scan_chain.v

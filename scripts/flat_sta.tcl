@@ -62,8 +62,35 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
   fail "could not read the parasitic annotation report"
 }
-if {$unannotated > 0 || $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial partly annotated"
+
+# A driver whose net reaches no load has no wire in the SPEF and nothing to time: unread inputs
+# and the register banks' unused read bits. Every other unannotated driver fails.
+set unloaded 0
+set listing [regexp -inline -all -line {^ (\S+)$} [lindex [regexp -inline {Found \d+ unannotated drivers.\n(( \S+\n)*)} $annotation] 1]]
+foreach {- name} $listing {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "unannotated driver $name not found"
+  }
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set loads [concat $loads [get_ports -quiet -filter "direction == output" [get_full_name $net]]]
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+  }
+}
+if {[llength $listing] / 2 != $unannotated} {
+  fail "read [expr {[llength $listing] / 2}] of $unannotated unannotated drivers"
+}
+puts "flat_sta: $unloaded unannotated drivers reach no load"
+if {$unannotated - $unloaded > 0 || $partial > 0} {
+  fail "[expr {$unannotated - $unloaded}] loaded drivers without parasitics and $partial partly annotated"
 }
 
 # CHECKS
