@@ -123,7 +123,13 @@ if {$tree_buffers == 0} {
   fail "no clock tree: clk reaches its sinks without a buffer"
 }
 
-set registers [all_registers -clock clk -edge_triggered -clock_pins]
+# A lane's timing model is sequential, so its clk pin counts as a register's: it is a tap here.
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "vpu_lane"} {
+    lappend registers $pin
+  }
+}
 if {[llength $registers] == 0} {
   fail "no register is clocked by clk"
 }
