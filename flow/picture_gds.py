@@ -1,7 +1,9 @@
 import pya
 
-# Draws a routed level from its GDS into a PNG. Given with -rd: gds, png, and optionally width.
+# Draws a routed level from its GDS into a PNG. Given with -rd: gds, png, and optionally width
+# and layers (GDS layer numbers).
 width = int(globals().get("width", "600"))
+shown = globals().get("layers", "19 20 30 40 50 60 70 80 90").split()
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -15,7 +17,7 @@ view.max_hier()
 # Wells, implants and cuts would hide the wiring at this size.
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = name.split("/")[0] in ("19", "20", "30", "40", "50", "60", "70", "80", "90") and name.split("/")[1].startswith("0")
+    layer.visible = name.split("/")[0] in shown and name.split("/")[1].startswith("0")
 
 view.zoom_fit()
 box = view.box()
