@@ -78,6 +78,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# UNUSED INSTRUCTION BITS
+[[allow]]
+what = "unread_input"
+names = ["cp_req_instr[0]", "cp_req_instr[1]", "cp_req_instr[2]", "cp_req_instr[3]", "cp_req_instr[4]", "cp_req_instr[5]", "cp_req_instr[6]", "cp_req_instr[7]"]
+reason = "instruction bits 7:0 are ignored by every instruction (doc/plan.rst, Instruction word)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
