@@ -5,6 +5,8 @@ Each row is one run of the project's flow. WNS, TNS and hold are at the slow cor
 (hold at the fast corner) as the stage reports them: with ideal clocks and
 placement parasitics at placement, with the built tree and placement parasitics
 after the tree, and with the global router's parasitics after global route.
+At GDS they are sign-off's, with extracted parasitics, and hold is the worse of
+the SS and FF figures.
 Overflow is the global router's. DRC is not counted before detailed routing.
 
 .. list-table::
@@ -209,6 +211,60 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 6,081 after pass 1
      - as the clock tree
+   * - lane rebuilt from synthesis, one router pass, sign-off run
+     - 18a7702
+     - GDS
+     - -743.4
+     - -293.8
+     - -45.1
+     - 0
+     - 80,268 (router), 2,595 (deck)
+     - 5,445.6 um2 of cells, 55.5% with the macros
+   * - lane trial: area mapping, Brent-Kung adders, padding
+     - 18a7702
+     - clock tree
+     - -75.1
+     - -12.7
+     - +2.3
+     - not run
+     - not run
+     - 7,953 um2 design placed, 51%
+   * - the same trial with layer adjustments 0.45/0.35/0.2/0.1
+     - 18a7702
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - as the clock tree
+   * - lane trial: staggered data memory columns
+     - 18a7702
+     - clock tree
+     - -40.5
+     - -0.7
+     - -19.0
+     - not run
+     - not run
+     - 8,393 um2 design placed, 53%
+   * - lane trial: staggered data memory columns
+     - 18a7702
+     - global route
+     - -831.8
+     - -325.0
+     - -250.6
+     - 10,080
+     - not run
+     - as the clock tree
+   * - top, two router passes, sign-off run
+     - 18a7702
+     - GDS
+     - -41.8
+     - -1.2
+     - -1.2
+     - 0
+     - 6,081 (router), deck not finished
+     - 58,997 cells, 8,347.8 um2 of cells
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -236,3 +292,6 @@ Records:
   the delay cells and via stacks that relieved it, and the trials dropped.
 * `second_route.rst <second_route.rst>`_: both levels' second detailed route
   and the filler failure that lost it.
+* `first_signoff.rst <first_signoff.rst>`_: both levels to GDS, the first whole
+  sign-off runs, flat timing and the clock tree on the routed top, and three
+  lane trials judged at global route.

@@ -11,7 +11,7 @@ slice of the vector register file in four 32x46 register-file macros, and one ba
 of the 32 KB data memory in two 256x128 SRAMs. A 128-bit DMA port and a register
 ring on its own clock complete the block.
 
-![placed top at the frozen RTL: four lanes with their SRAMs, the spine's cells in the middle](runs/img/top_place_frozen.png)
+![routed top, M1 to M7: four lanes with their SRAMs, the spine's wiring in the middle](runs/img/top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), and the review of the plan
@@ -20,12 +20,12 @@ description [doc/interface.rst](doc/interface.rst), and the review of the plan
 
 The design is **not signed off**. The RTL is frozen at commit 18a7702 with the
 lane outline 112.32 x 144.72 um (16,255 um2) and the die 304.992 x 295.920 um
-(doc/plan.rst). Both levels have their clock trees and are globally routed
-without overflow. The lane's detailed route does not converge at this outline:
-60,767 violations remained after three passes, and that database was lost at
-filler placement, as was the top's first pass. No GDS and no whole
-`signoff run` exists yet at either level (runs/second_route.rst,
-signoff/pending).
+(doc/plan.rst). Both levels are routed to GDS and have had a whole
+`signoff run` (runs/first_signoff.rst). The lane's detailed route does not
+converge at this outline: it stops after one pass with 80,268 violations, so its
+sign-off shows shorts, DRC, setup and slew misses. The top misses setup by 41.8 ps
+and hold by 1.2 ps against the routed lane's views. Every open item stands in
+signoff/pending with its figure.
 
 Targets and results
 -------------------
@@ -44,9 +44,9 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | line and branch coverage | at least 90% each | 100% and 99.85% (one branch needs `test_mode`) | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, lane 30 of 30 and 20 of 20 with the lane bench (commit 1ad8dcb) | `signoff run --only mutants` |
 | no control output unknown after reset | none | none in 400 cycles | `scripts/sim_fourstate.sh` |
-| cells per lane | about 27,000 planned, at most 54,000 | 40,344 at synthesis | runs/lane_timing.rst |
-| cells of the top's own logic | about 18,000 planned, at most 36,000 | 57,123, **missed** (RTL 5b439cb) | runs/top_place.rst |
-| SLVT share of cells | at most 28% | lane 25.4% at synthesis | `make LEVEL=vpu_lane synth` |
+| cells per lane | about 27,000 planned, at most 54,000 | 40,344 at synthesis, 42,033 routed | `signoff run`, runs/first_signoff.rst |
+| cells of the top's own logic | about 18,000 planned, at most 36,000 | 57,123 at synthesis; the size check passes, counting logic cells without buffers | runs/top_place.rst, runs/first_signoff.rst |
+| SLVT share of cells | at most 28% | 14.93% over the top with four lanes (lane 17.24%) | `scripts/cell_shares.py`, runs/first_signoff.rst |
 | lane starting utilization | 53% | 52.9% | runs/outline_freeze.rst, `scripts/check_floorplan.py` |
 | lane outline, height over width | about 1.3 | 112.32 x 144.72 um, 1.29 | runs/outline_freeze.rst |
 | channel between partitions | at most 10 um | 6.48 um | runs/outline_freeze.rst |
@@ -54,17 +54,18 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | lane setup at SS after the tree | aim -62 ps | -23.0 ps (placement parasitics) | runs/lane_second_pass.rst |
 | lane setup at SS, global route | 0 at sign-off | -582.8 ps with the router's parasitics | runs/lane_second_pass.rst |
 | top setup at SS, placed | aim -62 ps | +63.4 ps against the placed lane's views | runs/runs.rst |
-| detailed route | no violation | lane 60,767 violations after three passes, **does not converge**; top 6,081 after two of ten passes, stopped | runs/second_route.rst |
+| detailed route | no violation | lane 80,268 after one pass, **does not converge**; top 6,081 after two passes | runs/first_signoff.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane -743.4 ps and -45.1 ps on its unfinished route; top -41.8 ps and -1.2 ps | `signoff run`, runs/first_signoff.rst |
 | global route | no overflow | lane 0 at an adjustment of 0.15 (M3 65.6%); top 0 (M3 44.4%, M7 6.3%) | runs/lane_second_pass.rst, runs/second_route.rst |
 | H-tree symmetric about the spine axis | taps at the same point in every lane | taps 72.300 um either side of the axis | runs/top_route.rst |
-| lane register arrivals (part of the flat skew) | 100 ps flat skew | 276.6 to 366.7 ps after the tree, 90.1 ps spread | runs/lane_second_pass.rst |
-| hold buffers | under 10% of cell area | 1,824 in the lane and 1,238 in the top after the tree; share on routed levels not measured yet | runs/lane_second_pass.rst |
+| lane register arrivals (part of the flat skew) | 100 ps flat skew | 285.8 to 414.5 ps at SS on the routed lane, 128.7 ps spread | runs/first_signoff.rst |
+| hold buffers | under 10% of cell area | 2.89% over the top with four lanes (lane 3.42%) | `scripts/cell_shares.py`, runs/first_signoff.rst |
 | port budgets and modes (`func`, `shift`) | the limits files | early check passes at both levels | `make ci` |
-| static IR drop, estimate on the placed levels | 1.0% lane, 2.0% top | lane 0.44% VDD, 0.43% VSS; top 1.08% VDD, 1.40% VSS (RTL 5b439cb) | runs/lane_second_pass.rst, runs/top_place.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | not measured on routed levels yet | `scripts/clock_tree_report.tcl` |
-| flat timing at SS and FF with parasitics | no violation | not run yet | `scripts/flat_sta.tcl` |
-| scan shift through every chain | every bit after the chain's length | passed on an earlier stitched lane; not run on the final netlists yet | `scripts/scan_shift_sim.sh` |
-| `signoff run` at every level | SIGNOFF PASS | not run whole yet; partial runs only | signoff/pending |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.44% VDD, 0.43% VSS (sign-off); top 0.32% VDD, 0.19% VSS (sign-off, fed at the M9 pin shapes) | `signoff run`, runs/first_signoff.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 1.2 ps; **623.8 ps**; **129.9 ps** at SS (FF 1.0, 392.3, 107.7 ps) | `scripts/clock_tree_report.tcl`, runs/first_signoff.rst |
+| flat timing at SS and FF with parasitics | no violation | setup **-740.9 ps** (inside the lanes); hold **-45.2 ps** inside a lane, **-3.2 ps** from spine to lane at FF | `scripts/flat_sta.tcl`, runs/first_signoff.rst |
+| scan shift through every chain | every bit after the chain's length | passed on all 12 chains of the routed netlists | `scripts/scan_shift_sim.sh`, runs/first_signoff.rst |
+| `signoff run` at every level | SIGNOFF PASS | lane OPEN (routing, DRC, LVS, slack, electrical, clocks, structure); top not finished: two whole runs were stopped for memory (45.7 GB), LVS does not fit the machine; slack, electrical and the lane abstract open, the rest passed | signoff/pending, runs/first_signoff.rst |
 
 Using it
 --------
