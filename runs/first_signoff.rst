@@ -204,8 +204,11 @@ The remaining checks were then run with ``--only``, each with its own
 ``--out``. The checks ``rtl`` and ``mutants`` passed. LVS alone
 grew past 21 GB in 17 minutes, beside a routing tile of 14 GB, and was stopped
 by a watchdog at 41 GB of the machine's memory, before the kernel could stop
-anything else. The routing, DRC and levels checks had not finished when this
-pass ended, so the top has no verdict.
+anything else. The routing check of the other run counted 5,584 violations at the
+top (428 metal shorts, 13 cut shorts, 2,028 M2 end-of-line keep-outs); it passed
+4 of its 35 items. The DRC deck had finished 36 of its 186 windows and
+the levels check had not started when this pass ended, so the top has no
+verdict.
 
 Own scripts on the routed top, with sign-off's SPEF of each level:
 
@@ -290,7 +293,7 @@ What went unchecked
   those of a layout with shorts. No repair or ECO was run on either routed
   database.
 * The top's sign-off has no verdict: LVS does not fit the machine's memory, and
-  its routing, DRC and levels checks did not finish in this pass. No top row was
+  its DRC and levels checks did not finish in this pass. No top row was
   written to runs/signoff.csv.
 * The three trials on the lane were judged at placement and global route only, and none was
   routed in detail.

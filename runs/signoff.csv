@@ -1,0 +1,18 @@
+name,figure,value
+vpu_lane,bench_alu_use_cycles,1
+vpu_lane,bench_dma_wait_cycles,17
+vpu_lane,bench_load_bits_per_cycle,256
+vpu_lane,bench_load_use_cycles,4
+vpu_lane,bench_macs_per_cycle,16
+vpu_lane,cell_area_um2,5445.62
+vpu_lane,core_area_um2,15704.4
+vpu_lane,die_area_um2,16255
+vpu_lane,excepted_endpoints,0
+vpu_lane,exceptions,3
+vpu_lane,hold_slack_ns,-0.045137
+vpu_lane,period_ns,1.25
+vpu_lane,power_mw,44.9229
+vpu_lane,setup_slack_ns,-0.743428
+vpu_lane,synth_cells,40344
+vpu_lane,timed_endpoints,21378
+vpu_lane,wire_length_um,464863

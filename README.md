@@ -54,7 +54,7 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | lane setup at SS after the tree | aim -62 ps | -23.0 ps (placement parasitics) | runs/lane_second_pass.rst |
 | lane setup at SS, global route | 0 at sign-off | -582.8 ps with the router's parasitics | runs/lane_second_pass.rst |
 | top setup at SS, placed | aim -62 ps | +63.4 ps against the placed lane's views | runs/runs.rst |
-| detailed route | no violation | lane 80,268 after one pass, **does not converge**; top 6,081 after two passes | runs/first_signoff.rst |
+| detailed route | no violation | lane 80,268 after one pass, **does not converge**; top 6,081 after two passes (5,584 by sign-off's count) | runs/first_signoff.rst |
 | setup and hold at sign-off, SS and FF | no violation | lane -743.4 ps and -45.1 ps on its unfinished route; top -41.8 ps and -1.2 ps | `signoff run`, runs/first_signoff.rst |
 | global route | no overflow | lane 0 at an adjustment of 0.15 (M3 65.6%); top 0 (M3 44.4%, M7 6.3%) | runs/lane_second_pass.rst, runs/second_route.rst |
 | H-tree symmetric about the spine axis | taps at the same point in every lane | taps 72.300 um either side of the axis | runs/top_route.rst |
