@@ -45,7 +45,7 @@ IR_FROM     ?= 3_place
 # Each lane instance draws at the top what its own IR run measured
 LANE_MW     ?= $(shell awk '/^Total power/ {printf "%.1f", $$4 * 1000; exit}' $(LANE_B)/ir.log 2>/dev/null)
 
-.PHONY: synth netlist scan floorplan pdn place cts groute ir route finish views pins check-floorplan ci-place clean-level FORCE
+.PHONY: synth netlist scan floorplan pdn place cts groute ir route eco finish views pins check-floorplan ci-place clean-level FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(B)/1_synth.odb
@@ -58,6 +58,7 @@ cts:       $(B)/4_cts.odb
 groute:    $(B)/5_1_groute.odb
 ir:        $(B)/ir_VDD.csv
 route:     $(B)/5_route.odb
+eco:       $(B)/5_3_eco.odb
 finish:    $(B)/6_final.gds
 views:     $(LANE_B)/vpu_lane.lef
 
@@ -194,16 +195,32 @@ $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 $(B)/5_route.odb: $(B)/route.hash
 	DB_IN=$(B)/5_1_grt.odb DB_OUT=$@ DROUTE_END_ITER=$(DROUTE_END_ITER) STAGE=flow/route.tcl $(OPENROAD) -log $(B)/5_route.log flow/run.tcl
 
+# ECO ON THE ROUTED TOP
+# The top is placed and routed against early views of the lane. Its last stage takes the routed
+# lane's timing views, adds port buffers, repairs slew, setup and hold on extracted wires and
+# routes the changes, with more router passes over what the route stage left.
+ECO_DROUTE_END_ITER ?= 1
+ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
+FINISH_FROM := $(if $(filter vpu_top,$(LEVEL)),5_3_eco,5_route)
+
+$(B)/eco.hash: $(B)/5_route.odb $(LANE_B)/vpu_lane.lef FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ROUTED_LANE_LIBS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
+	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+
+$(B)/5_3_eco.odb: $(B)/eco.hash
+	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(ROUTED_LANE_LIBS)" DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
+	  STAGE=flow/eco.tcl $(OPENROAD) -log $(B)/5_3_eco.log flow/run.tcl
+
 # GDS
 # The SRAM views have no layout, so their cells stay empty in the stream.
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds) \
   $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/6_final.gds)
 
-$(B)/finish.hash: $(B)/5_route.odb FORCE
+$(B)/finish.hash: $(B)/$(FINISH_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(GDS_FILES)
 
 $(B)/6_final.gds: $(B)/finish.hash
-	DB_IN=$(B)/5_route.odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
+	DB_IN=$(B)/$(FINISH_FROM).odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEVEL_LEFS) \
 	  --reference-dir $(B)

@@ -1,0 +1,101 @@
+source flow/load.tcl
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+remove_fillers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(B)/5_3_eco_in.spef
+read_spef -corner slow $::env(B)/5_3_eco_in.spef
+read_spef -corner fast $::env(B)/5_3_eco_in.spef
+
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells as routed, to tell afterwards which ones the repairs added, resized or moved
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+source flow/port_buffers.tcl
+
+# REPAIR
+# Margins cover the difference between this extraction and sign-off's (maximum RC at SS,
+# minimum at FF), and flat timing's few picoseconds more at the lane inputs.
+repair_design
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 8
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTE AGAIN
+# Rerouting only the changed nets over the others' wires left the router with over a million
+# violations a fifth of the way through its first pass (runs/top_eco.rst). Every signal net is
+# routed again instead, from fresh guides, as in the route stage.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# The H-tree's guides are replaced as in the route stage. That script works in a build folder,
+# so it is given one of its own here.
+set build $::env(B)
+set ::env(B) $build/eco
+file mkdir $::env(B)
+write_guides $::env(B)/5_1_grt.guide
+file copy -force $build/htree_nets.txt $::env(B)/htree_nets.txt
+source flow/htree_guides.tcl
+set ::env(B) $build
+
+detailed_route -output_drc $::env(B)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+write_db $::env(B)/5_3_eco_routed.odb
+
+# FILL
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(B)/5_3_eco_out.spef
+read_spef -corner slow $::env(B)/5_3_eco_out.spef
+read_spef -corner fast $::env(B)/5_3_eco_out.spef
+puts "eco: after"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(DB_OUT)
