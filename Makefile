@@ -197,18 +197,19 @@ $(B)/5_route.odb: $(B)/route.hash
 
 # ECO ON THE ROUTED TOP
 # The top is placed and routed against early views of the lane. Its last stage takes the routed
-# lane's timing views, adds port buffers, repairs slew, setup and hold on extracted wires and
-# routes the changes, with more router passes over what the route stage left.
+# lane's abstract and timing views, adds port buffers, repairs slew, setup and hold on extracted
+# wires, and routes the top again.
 ECO_DROUTE_END_ITER ?= 1
 ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
 FINISH_FROM := $(if $(filter vpu_top,$(LEVEL)),5_3_eco,5_route)
 
 $(B)/eco.hash: $(B)/5_route.odb $(LANE_B)/vpu_lane.lef FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ROUTED_LANE_LIBS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
 	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
 
 $(B)/5_3_eco.odb: $(B)/eco.hash
 	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(ROUTED_LANE_LIBS)" DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
+	  LANE_LEF=$(LANE_B)/vpu_lane.lef BUILT_LEF=$(EARLY_B)/vpu_lane.lef \
 	  STAGE=flow/eco.tcl $(OPENROAD) -log $(B)/5_3_eco.log flow/run.tcl
 
 # GDS

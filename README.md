@@ -92,11 +92,15 @@ reruns when the content of its inputs changes):
     make LEVEL=vpu_lane route      # global route, then detailed route and fill
     make LEVEL=vpu_lane finish     # database, DEF, netlist, SPEF and GDS
     make LEVEL=vpu_lane views      # abstract LEF and Liberty per corner of the routed lane
-    make LEVEL=vpu_top finish      # the top with the four lanes, H-tree included
+    make LEVEL=vpu_top eco         # the top with the four lanes, H-tree included, routed and repaired
+    make LEVEL=vpu_top finish      # database, DEF, netlist, SPEF and GDS of the top
     make signoff                   # both levels to GDS, signoff run on each, the own scripts
 
 The top is placed against views of the placed lane and clocked and routed against
-views of the clocked lane; sign-off reads the routed lane's views. `make signoff`
+views of the clocked lane. Its ECO stage (`flow/eco.tcl`) then takes the routed
+lane's abstract and views, buffers the ports that meet logic, repairs slew, setup
+and hold on extracted wires and routes the top again; sign-off reads the routed
+lane's views. `make signoff`
 takes hours and runs outside CI.
 
 Tools: the project needs the installed `signoff` command (its sign-off), OpenROAD,
