@@ -265,6 +265,24 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 6,081 (router), deck not finished
      - 58,997 cells, 8,347.8 um2 of cells
+   * - lane trial: one via column, padding, port buffers
+     - 18a7702
+     - global route (detailed route stopped for memory)
+     - -633.4
+     - -215.7
+     - -25.0
+     - 0
+     - not reached
+     - 8,752 um2 design after the tree, 56%
+   * - top ECO stage, sign-off run without routing, DRC and LVS
+     - 18a7702
+     - GDS
+     - -2.8
+     - -0.008
+     - +3.0
+     - 0
+     - 5,671 (router)
+     - 59,855 cells, 8,418.1 um2 of cells
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -295,3 +313,7 @@ Records:
 * `first_signoff.rst <first_signoff.rst>`_: both levels to GDS, the first whole
   sign-off runs, flat timing and the clock tree on the routed top, and three
   lane trials judged at global route.
+* `lane_congestion.rst <lane_congestion.rst>`_: where the lane's detailed route
+  fails (via stacks under the straps, the forward network) and a fourth trial.
+* `top_eco.rst <top_eco.rst>`_: the ECO stage on the routed top, the reroute it
+  needed, and the top's sign-off after it.

@@ -16,3 +16,15 @@ vpu_lane,setup_slack_ns,-0.743428
 vpu_lane,synth_cells,40344
 vpu_lane,timed_endpoints,21378
 vpu_lane,wire_length_um,464863
+vpu_top,cell_area_um2,8418.08
+vpu_top,core_area_um2,88959.9
+vpu_top,die_area_um2,90253.2
+vpu_top,excepted_endpoints,1130
+vpu_top,exceptions,19
+vpu_top,hold_slack_ns,0.003035
+vpu_top,max_delays_ns,11.25
+vpu_top,period_ns,1.25
+vpu_top,power_mw,194.927
+vpu_top,setup_slack_ns,-0.002811
+vpu_top,synth_cells,57118
+vpu_top,timed_endpoints,49690

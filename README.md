@@ -23,9 +23,11 @@ lane outline 112.32 x 144.72 um (16,255 um2) and the die 304.992 x 295.920 um
 (doc/plan.rst). Both levels are routed to GDS and have had a whole
 `signoff run` (runs/first_signoff.rst). The lane's detailed route does not
 converge at this outline: it stops after one pass with 80,268 violations, so its
-sign-off shows shorts, DRC, setup and slew misses. The top misses setup by 41.8 ps
-and hold by 1.2 ps against the routed lane's views. Every open item stands in
-signoff/pending with its figure.
+sign-off shows shorts, DRC, setup and slew misses (runs/lane_congestion.rst
+traces them to the lane's forward network and the via stacks under its straps).
+After its ECO stage the top misses setup by 2.8 ps at SS, meets hold against the
+routed lane's views, and keeps 10 slew pins and 5,671 router violations
+(runs/top_eco.rst). Every open item stands in signoff/pending with its figure.
 
 Targets and results
 -------------------
@@ -46,7 +48,7 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | no control output unknown after reset | none | none in 400 cycles | `scripts/sim_fourstate.sh` |
 | cells per lane | about 27,000 planned, at most 54,000 | 40,344 at synthesis, 42,033 routed | `signoff run`, runs/first_signoff.rst |
 | cells of the top's own logic | about 18,000 planned, at most 36,000 | 57,123 at synthesis; the size check passes, counting logic cells without buffers | runs/top_place.rst, runs/first_signoff.rst |
-| SLVT share of cells | at most 28% | 14.93% over the top with four lanes (lane 17.24%) | `scripts/cell_shares.py`, runs/first_signoff.rst |
+| SLVT share of cells | at most 28% | 14.89% over the top with four lanes after the ECO stage (lane 17.24%) | `scripts/cell_shares.py`, runs/top_eco.rst |
 | lane starting utilization | 53% | 52.9% | runs/outline_freeze.rst, `scripts/check_floorplan.py` |
 | lane outline, height over width | about 1.3 | 112.32 x 144.72 um, 1.29 | runs/outline_freeze.rst |
 | channel between partitions | at most 10 um | 6.48 um | runs/outline_freeze.rst |
@@ -54,16 +56,16 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | lane setup at SS after the tree | aim -62 ps | -23.0 ps (placement parasitics) | runs/lane_second_pass.rst |
 | lane setup at SS, global route | 0 at sign-off | -582.8 ps with the router's parasitics | runs/lane_second_pass.rst |
 | top setup at SS, placed | aim -62 ps | +63.4 ps against the placed lane's views | runs/runs.rst |
-| detailed route | no violation | lane 80,268 after one pass, **does not converge**; top 6,081 after two passes (5,584 by sign-off's count) | runs/first_signoff.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane -743.4 ps and -45.1 ps on its unfinished route; top -41.8 ps and -1.2 ps | `signoff run`, runs/first_signoff.rst |
+| detailed route | no violation | lane 80,268 after one pass, **does not converge**; top 5,671 after the ECO stage's two passes | runs/first_signoff.rst, runs/top_eco.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane -743.4 ps and -45.1 ps on its unfinished route; top **-2.8 ps** and +3.0 ps after the ECO stage | `signoff run`, runs/first_signoff.rst, runs/top_eco.rst |
 | global route | no overflow | lane 0 at an adjustment of 0.15 (M3 65.6%); top 0 (M3 44.4%, M7 6.3%) | runs/lane_second_pass.rst, runs/second_route.rst |
 | H-tree symmetric about the spine axis | taps at the same point in every lane | taps 72.300 um either side of the axis | runs/top_route.rst |
 | lane register arrivals (part of the flat skew) | 100 ps flat skew | 285.8 to 414.5 ps at SS on the routed lane, 128.7 ps spread | runs/first_signoff.rst |
-| hold buffers | under 10% of cell area | 2.89% over the top with four lanes (lane 3.42%) | `scripts/cell_shares.py`, runs/first_signoff.rst |
+| hold buffers | under 10% of cell area | 3.04% over the top with four lanes after the ECO stage (lane 3.42%) | `scripts/cell_shares.py`, runs/top_eco.rst |
 | port budgets and modes (`func`, `shift`) | the limits files | early check passes at both levels | `make ci` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.44% VDD, 0.43% VSS (sign-off); top 0.32% VDD, 0.19% VSS (sign-off, fed at the M9 pin shapes) | `signoff run`, runs/first_signoff.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 1.2 ps; **623.8 ps**; **129.9 ps** at SS (FF 1.0, 392.3, 107.7 ps) | `scripts/clock_tree_report.tcl`, runs/first_signoff.rst |
-| flat timing at SS and FF with parasitics | no violation | setup **-740.9 ps** (inside the lanes); hold **-45.2 ps** inside a lane, **-3.2 ps** from spine to lane at FF | `scripts/flat_sta.tcl`, runs/first_signoff.rst |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.44% VDD, 0.43% VSS (sign-off); top 0.32% (sign-off after the ECO stage, fed at the M9 pin shapes) | `signoff run`, runs/first_signoff.rst, runs/top_eco.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 1.9 ps; **619.5 ps**; **130.6 ps** at SS (FF 1.6, 389.2, 107.5 ps), after the ECO stage | `scripts/clock_tree_report.tcl`, runs/top_eco.rst |
+| flat timing at SS and FF with parasitics | no violation | setup **-740.9 ps** (inside the lanes); hold **-45.2 ps** inside a lane, **-3.4 ps** from spine to lane at FF, after the ECO stage | `scripts/flat_sta.tcl`, runs/top_eco.rst |
 | scan shift through every chain | every bit after the chain's length | passed on all 12 chains of the routed netlists | `scripts/scan_shift_sim.sh`, runs/first_signoff.rst |
 | `signoff run` at every level | SIGNOFF PASS | lane OPEN (routing, DRC, LVS, slack, electrical, clocks, structure); top not finished: two whole runs were stopped for memory (45.7 GB), LVS does not fit the machine; slack, electrical and the lane abstract open, the rest passed | signoff/pending, runs/first_signoff.rst |
 
