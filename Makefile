@@ -141,7 +141,7 @@ $(B)/3_2_stitch.odb: $(B)/stitch.hash
 	$(OPENROAD_PY) -log $(B)/3_2_pins.log $(SUPPLY_PINS) $@ $@
 
 $(B)/detail.hash: $(B)/3_2_stitch.odb FORCE
-	@$(STAMP) $@ $< flow/place_detail.tcl $(PLACE_INPUTS)
+	@$(STAMP) $@ $< flow/place_detail.tcl flow/port_buffers.tcl $(PLACE_INPUTS)
 
 $(B)/3_place.odb: $(B)/detail.hash
 	DB_IN=$(B)/3_2_stitch.odb DB_OUT=$@ LEVEL_LIBS="$(PLACE_LIBS)" STAGE=flow/place_detail.tcl $(OPENROAD) -log $(B)/3_3_place.log flow/run.tcl

@@ -69,9 +69,10 @@ source flow/port_buffers.tcl
 
 # REPAIR
 # Margins cover the difference between this extraction and sign-off's (maximum RC at SS,
-# minimum at FF), and flat timing's few picoseconds more at the lane inputs.
+# minimum at FF), and flat timing's few picoseconds more at the lane inputs. A setup margin of
+# 15 ps left -2.8 ps at sign-off.
 repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 8
 
 # PLACEMENT OF NEW AND RESIZED CELLS

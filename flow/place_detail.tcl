@@ -1,5 +1,7 @@
 source flow/load.tcl
 
+source flow/port_buffers.tcl
+
 # REPAIR
 # Scan enable and test mode fan out to every flop and gate: buffered here, before legalization.
 estimate_parasitics -placement

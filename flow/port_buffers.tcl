@@ -1,6 +1,8 @@
 # PORT BUFFERS
-# A port that meets logic needs a buffer next to the pin. Ports wired only to buffers, inverters
-# (hold buffers among them) and registers need none, and the clock ports lead into their trees.
+# A port that meets logic needs a buffer next to the pin. An input wired only to buffers,
+# inverters (hold buffers among them) and flops' data pins needs none, nor an output driven by a
+# buffer or an inverter. A flop's scan pins and a hardened block's pins count as logic. The clock
+# ports lead into their trees.
 proc single_stage {master} {
   set directions [lmap mterm [$master getMTerms] {
     expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getIoType] : [continue]}
@@ -15,11 +17,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm getSigType] ne "SIGNAL" || [$master isBlock] || [$master isSequential]} continue
-    if {[single_stage $master]} continue
+    if {[$iterm getSigType] ne "SIGNAL" || [single_stage $master]} continue
+    if {$output != [$iterm isOutputSignal]} continue
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} continue
     set logic 1
   }
   if {!$logic} continue

@@ -183,3 +183,11 @@ hold buffers over the top with four lanes (both pass), and
 margin at the top did not reach the spine-to-lane path that flat timing finds
 3.4 ps short, since the top times the lane by its view, whose input hold
 requirement is a few picoseconds easier than the lane's flat paths.
+
+After these runs, ``flow/port_buffers.tcl`` was changed to judge ports as
+sign-off does: an output by its driver alone, an input by its loads, with flops'
+scan pins and the lanes' pins counted as logic. On the top's new database it
+then finds 8 ports (the 7 that sign-off lists and ``test_mode``, which sign-off
+leaves out as it never switches). Placement now runs it at both levels, and the
+ECO stage's setup margin is 30 ps. Neither level has been built with these
+changes.
