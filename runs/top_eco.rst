@@ -83,7 +83,8 @@ The route stage had ended at 28,664 and 6,081 after the same two passes, on
     worst slack min 3.0
     tns min 0.0
 
-Slew was not repaired: ``repair_design`` found 10 nets over the limit before the
+The stage's report does not name its worst setup path; sign-off, which holds the
+scan enable at 0, found -2.8 ps (below). Slew was not repaired: ``repair_design`` found 10 nets over the limit before the
 reroute and buffered 9, but after the reroute the stage's report still lists 10
 pins, worst ``u_seq.u_resv.ts_q[66]$_DFF_P_/D`` at 646.6 ps against 320 and the
 ``test_mode`` port itself at 488.4 ps.
@@ -142,9 +143,10 @@ checks passed on the new netlist.
 
 The remaining slew pins are the inputs of ``u_seq.u_resv.ts_q[66]``, ``[70]``,
 ``[74]`` and ``[78]`` and the ``test_mode`` net, whose driver the repair does not
-buffer. The seven ports are scan ports wired to flops' scan pins, which sign-off
-counts as logic and ``flow/port_buffers.tcl`` takes as a register. Both, and a
-setup margin above 15 ps, are for the next round of the stage.
+buffer. The seven ports are scan ports wired to flops' scan pins or straight to
+the lanes' scan pins, which sign-off counts as logic and this version of
+``flow/port_buffers.tcl`` took as a register and a block. Both, and a setup
+margin above 15 ps, are for the next round of the stage.
 
 Own scripts on the new top
 --------------------------
@@ -183,6 +185,37 @@ hold buffers over the top with four lanes (both pass), and
 margin at the top did not reach the spine-to-lane path that flat timing finds
 3.4 ps short, since the top times the lane by its view, whose input hold
 requirement is a few picoseconds easier than the lane's flat paths.
+
+LVS and the routing check
+-------------------------
+
+``signoff run signoff/vpu_top.toml --only routing -j 4`` ran beside the run
+above and was stopped after 10 of its tiles, to give LVS the memory. Its count on
+the new layout is not known; the router's own count is 5,671. LVS
+(``--only lvs -j 4``) was tried twice on the new GDS. The first try, beside the
+routing check and the own scripts, was stopped by a watchdog when the machine
+held 45.8 GB. The second, with only the CI run and a scan simulation beside it,
+was stopped by the kernel::
+
+    Out of memory: Killed process 4135 (python3) total-vm:48925236kB, anon-rss:46713104kB
+
+so sign-off's own process held 46.7 GB of the machine's 47. The top's LVS stays
+a tool row.
+
+The picture ``runs/img/top_routed.png`` is drawn from the new GDS with
+``flow/picture_gds.py`` (metal up to M7), run by hand with the arguments of
+``make picture-routed``, since make would first have run the changed ECO stage
+again.
+
+What went unchecked
+-------------------
+
+* The DRC deck ran on the GDS before the ECO stage only (the figures in
+  signoff/pending); the final GDS was not run through it.
+* Sign-off's routing count and LVS of the final top, as above.
+* ``bench``, ``coverage`` and ``mutants`` were not run again, since the RTL did
+  not change; CI runs them.
+* The four-state reset simulation was not run in this pass outside CI.
 
 After these runs, ``flow/port_buffers.tcl`` was changed to judge ports as
 sign-off does: an output by its driver alone, an input by its loads, with flops'

@@ -67,7 +67,7 @@ at the slow corner (hold at the fast corner); it is not sign-off timing.
 | H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 1.9 ps; **619.5 ps**; **130.6 ps** at SS (FF 1.6, 389.2, 107.5 ps), after the ECO stage | `scripts/clock_tree_report.tcl`, runs/top_eco.rst |
 | flat timing at SS and FF with parasitics | no violation | setup **-740.9 ps** (inside the lanes); hold **-45.2 ps** inside a lane, **-3.4 ps** from spine to lane at FF, after the ECO stage | `scripts/flat_sta.tcl`, runs/top_eco.rst |
 | scan shift through every chain | every bit after the chain's length | passed on all 12 chains of the routed netlists | `scripts/scan_shift_sim.sh`, runs/first_signoff.rst |
-| `signoff run` at every level | SIGNOFF PASS | lane OPEN (routing, DRC, LVS, slack, electrical, clocks, structure); top not finished: two whole runs were stopped for memory (45.7 GB), LVS does not fit the machine; slack, electrical and the lane abstract open, the rest passed | signoff/pending, runs/first_signoff.rst |
+| `signoff run` at every level | SIGNOFF PASS | lane OPEN (routing, DRC, LVS, slack, electrical, clocks, structure); top after the ECO stage: 17 checks pass, slack (-2.8 ps), electrical, macros, routing, DRC and levels open, LVS stopped by the kernel at 46.7 GB (tool row) | signoff/pending, runs/first_signoff.rst, runs/top_eco.rst |
 
 Using it
 --------
