@@ -79,8 +79,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
-every own check against the bad input that it must fail. It passed in 24 minutes
-in a clean clone at commit 414d164, beside the top's sign-off DRC on 6 threads.
+every own check against the bad input that it must fail. It passed in 21 minutes
+in a clean clone at commit 34ab2ee, with placement buffering 47 of the lane's ports.
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source
