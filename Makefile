@@ -175,17 +175,20 @@ $(B)/ir_VDD.csv: $(B)/ir.hash
 	DB_IN=$(B)/$(IR_FROM).odb LANE_MW=$(or $(LANE_MW),0) STAGE=flow/ir.tcl $(OPENROAD) -log $(B)/ir.log flow/run.tcl
 
 # GLOBAL ROUTE AND REPAIR OF THE BUILT TREE
+# The top is repaired on the router's wires as well, by its own script around the shared one.
+GRT_STAGE := flow/route_global$(if $(filter vpu_top,$(LEVEL)),_top).tcl
+
 $(B)/grt.hash: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route_global.tcl $(TIMING_INPUTS)
+	@$(STAMP) $@ $< flow/route_global.tcl $(filter-out flow/route_global.tcl,$(GRT_STAGE)) $(TIMING_INPUTS)
 
 $(B)/5_1_grt.odb: $(B)/grt.hash
-	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=flow/route_global.tcl $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
+	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=$(GRT_STAGE) $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
 
 # DETAILED ROUTE
-# The lane routes to the router's own end (64 passes at most) now that its global route is
-# clean at an adjustment of 0.30. The top stops after its second pass, which cut its
-# violations from 28,664 to 6,081, and its ECO stage routes it again.
-DROUTE_END_ITER ?= $(if $(filter vpu_lane,$(LEVEL)),64,1)
+# Both levels route to the router's own end (64 passes at most): the lane once its global route
+# was clean at an adjustment of 0.30, the top once its via stacks kept to M6's width rules and
+# its global route was repaired. The ECO stage then routes only the nets it changes.
+DROUTE_END_ITER ?= 64
 
 $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(B)/5_1_grt.guide flow/route.tcl flow/htree_guides.tcl $(TIMING_INPUTS) \
@@ -194,20 +197,23 @@ $(B)/route.hash: $(B)/5_1_grt.odb FORCE
 $(B)/5_route.odb: $(B)/route.hash
 	DB_IN=$(B)/5_1_grt.odb DB_OUT=$@ DROUTE_END_ITER=$(DROUTE_END_ITER) STAGE=flow/route.tcl $(OPENROAD) -log $(B)/5_route.log flow/run.tcl
 
-# ECO ON THE ROUTED TOP
-# The top is placed and routed against early timing views of the lane. Its last stage takes the
-# routed lane's timing views, checks that the lane's abstract is still the one the top was built
-# with, adds port buffers, repairs slew, setup and hold on extracted wires, and routes the top again.
-ECO_DROUTE_END_ITER ?= 1
+# ECO ON THE ROUTED LEVEL
+# Both levels end with a scripted ECO on the routed database (flow/eco.tcl): port buffers by
+# sign-off's rule, clock sinks moved off branch nets, slew, setup and hold repaired on extracted
+# wires, and only the changed nets routed again, to the router's own end. The top takes the
+# routed lane's timing views here, and checks that the lane's abstract is still the one it was
+# built with.
+ECO_DROUTE_END_ITER ?= 64
 ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
-FINISH_FROM := $(if $(filter vpu_top,$(LEVEL)),5_3_eco,5_route)
+ECO_LEVEL_INPUTS := $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS))
 
-$(B)/eco.hash: $(B)/5_route.odb $(LANE_B)/vpu_lane.lef FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
+$(B)/eco.hash: $(B)/5_route.odb $(ECO_LEVEL_INPUTS) FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
 	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
 
 $(B)/5_3_eco.odb: $(B)/eco.hash
-	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(ROUTED_LANE_LIBS)" DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
+	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(if $(filter vpu_top,$(LEVEL)),$(ROUTED_LANE_LIBS))" \
+	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
 	  LANE_LEF=$(LANE_B)/vpu_lane.lef BUILT_LEF=$(EARLY_B)/vpu_lane.lef \
 	  STAGE=flow/eco.tcl $(OPENROAD) -log $(B)/5_3_eco.log flow/run.tcl
 
@@ -216,11 +222,11 @@ $(B)/5_3_eco.odb: $(B)/eco.hash
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds) \
   $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/6_final.gds)
 
-$(B)/finish.hash: $(B)/$(FINISH_FROM).odb FORCE
+$(B)/finish.hash: $(B)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(GDS_FILES)
 
 $(B)/6_final.gds: $(B)/finish.hash
-	DB_IN=$(B)/$(FINISH_FROM).odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
+	DB_IN=$(B)/5_3_eco.odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEVEL_LEFS) \
 	  --reference-dir $(B)

@@ -1,0 +1,39 @@
+# GLOBAL ROUTE OF THE TOP, THEN REPAIR ON THE ROUTER'S PARASITICS
+# The top is routed globally as the lane is (flow/route_global.tcl, which writes its guides and
+# database), and then repaired on the router's wires before the detailed router sees it, so that
+# the ECO stage after detailed routing has only the last few endpoints to mend. At global route
+# without this repair the top read -31.5 ps on its own register paths (u_xlane.beat_value,
+# u_seq.u_resv.tt_q, u_mem.g_agu[1] element address) and -19.7 ps of hold (runs/top_route.rst).
+source flow/route_global.tcl
+
+# In the flow the scan enable is free, and read_constraints.tcl allows its paths the shift rate
+# of eight core periods. The limit between the clocks overrides that multicycle for the ring's
+# scan enables, so its paths are given the same eight periods here. Neither sign-off mode times
+# them: scan_en is held constant in both.
+set period [get_property [get_clocks clk] period]
+set_max_delay [expr {8 * $period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+estimate_parasitics -global_routing
+puts "top global route: before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# The margins stand for the difference between the router's estimate and extraction: the lane
+# gained 20 to 45 ps of setup from global to detailed route, and its hold moved by a few ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
+
+estimate_parasitics -global_routing
+puts "top global route: after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+write_guides $::env(B)/5_1_grt.guide
+write_db $::env(DB_OUT)
