@@ -77,6 +77,12 @@ fi
 expect port_budgets 1 "line 11: cannot parse" \
   python3 flow/handoff_budgets.py "$OUT"/bad_budgets.rst tests/cases/bad_budgets_vpu_lane_func.sdc
 
+# WHOLE-DIE DRC
+mkdir -p "$OUT"/drc
+prepare drc_make klayout -b -r tests/cases/bad_drc_gds.py -rd out="$OUT"/drc/bad.gds
+expect drc_full 1 "FAIL drc_full: 2 markers in 1 judged rules: M5.W.3" \
+  python3 scripts/drc_full.py "$OUT"/drc/bad.gds "$OUT"/drc/out
+
 if (( failures > 0 )); then
   echo "check_bad_cases: FAIL $failures bad cases not caught"
   exit 1
