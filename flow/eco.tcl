@@ -98,13 +98,28 @@ puts "eco: [llength $scan_data] inputs into scan flops' data pins buffered ([lra
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder can leave a register on a net between two levels of its tree, where the
 # wire reaches across the level and the register's clock pin sees the branch's slew (165 ps at
-# TT on the lane's u_bankctl.select, against 60). Such a register moves to the leaf net whose
-# buffer is nearest. Clock gates stay where the builder put them, with their subtrees.
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaf_drivers $inst
+# TT on the lane's u_bankctl.select, against 60). Such a register moves to the nearest leaf net
+# below its own branch, through buffers only, so that it stays behind the same clock gates.
+# Clock gates stay where the builder put them, with their subtrees.
+proc leaf_nets_below {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves [list $inst $out]
+      } else {
+        lappend queue $out
+      }
+    }
   }
+  return $leaves
 }
 set moved {}
 foreach net [$block getNets] {
@@ -122,24 +137,25 @@ foreach net [$block getNets] {
     }
   }
   if {$buffers == 0 || [llength $sinks] == 0} continue
+  set leaves [leaf_nets_below $net]
+  if {[llength $leaves] == 0} {
+    error "eco: no leaf clock net below [$net getName]"
+  }
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found sx sy
     set best ""
-    foreach driver $leaf_drivers {
-      lassign [$driver getLocation] dx dy
+    foreach leaf $leaves {
+      lassign [[lindex $leaf 0] getLocation] dx dy
       set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $driver
+        set best [lindex $leaf 1]
         set best_distance $distance
       }
     }
-    if {$best eq ""} {
-      error "eco: no leaf clock buffer for [[$iterm getInst] getName]"
-    }
-    set leaf_net [[$best findITerm Y] getNet]
     $iterm disconnect
-    $iterm connect $leaf_net
-    lappend moved "[[$iterm getInst] getName] from [$net getName] to [$leaf_net getName]"
+    $iterm connect $best
+    lappend moved "[[$iterm getInst] getName] from [$net getName] to [$best getName],\
+      [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
   }
 }
 puts "eco: [llength $moved] clock sinks moved to leaf nets"
@@ -182,7 +198,7 @@ check_placement -verbose
 # ROUTE AGAIN
 # Each net whose pins, cells or cell places changed loses its wires and is routed again from
 # new guides; every other net keeps its wires.
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -191,10 +207,28 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $net
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(B)/5_3_eco_congestion.rpt
+
+# The detailed router routes every net that has guides, over the wires that are already there
+# (1.45 million violations in its first pass on the lane when all nets kept their guides). Only
+# the nets routed again keep theirs; the others' wires stand as they are.
+set keep [dict create]
+foreach net $rerouted {
+  dict set keep [$net getName] 1
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: guides cleared on $cleared nets that keep their wires"
+write_db $::env(B)/5_3_eco_placed.odb
 
 detailed_route -output_drc $::env(B)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 write_db $::env(B)/5_3_eco_routed.odb
