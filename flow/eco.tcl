@@ -99,8 +99,11 @@ puts "eco: [llength $scan_data] inputs into scan flops' data pins buffered ([lra
 # The tree builder can leave a register on a net between two levels of its tree, where the
 # wire reaches across the level and the register's clock pin sees the branch's slew (165 ps at
 # TT on the lane's u_bankctl.select, against 60). Such a register moves to the nearest leaf net
-# below its own branch, through buffers only, so that it stays behind the same clock gates.
+# below its own branch, through buffers only, so that it stays behind the same clock gates, or,
+# with no leaf buffer near, gets a leaf buffer of its own.
 # Clock gates stay where the builder put them, with their subtrees.
+# A register within this reach of a leaf buffer joins its net; one farther away gets its own.
+set ::leaf_reach_um 15
 proc leaf_nets_below {net} {
   set leaves {}
   set queue [list $net]
@@ -152,10 +155,27 @@ foreach net [$block getNets] {
         set best_distance $distance
       }
     }
-    $iterm disconnect
-    $iterm connect $best
-    lappend moved "[[$iterm getInst] getName] from [$net getName] to [$best getName],\
-      [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from its buffer"
+    set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+    if {$microns <= $::leaf_reach_um} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved "[[$iterm getInst] getName] from [$net getName] to [$best getName],\
+        [format %.1f $microns] um from its buffer"
+    } else {
+      # No leaf within reach: the register gets a leaf buffer of its own, beside it.
+      set name clkbuf_leaf_eco_[llength $moved]
+      set leaf_master [[lindex $leaves 0 0] getMaster]
+      insert_buffer -buffer_cell [$leaf_master getName] -net [$net getName] \
+        -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] \
+        -location [list [expr {double($sx) / [$block getDbUnitsPerMicron]}] [expr {double($sy) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name $name -net_name clknet_leaf_eco_[llength $moved]
+      # The buffer and its net may be renamed on insertion: they are found from the register.
+      set new_net [$iterm getNet]
+      $new_net setSigType CLOCK
+      set buffer [[$new_net getFirstOutput] getInst]
+      lappend moved "[[$iterm getInst] getName] from [$net getName] to a new [$leaf_master getName]\
+        ([$buffer getName] on [$new_net getName]), the nearest leaf being [format %.1f $microns] um away"
+    }
   }
 }
 puts "eco: [llength $moved] clock sinks moved to leaf nets"
