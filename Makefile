@@ -208,14 +208,22 @@ ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
 ECO_LEVEL_INPUTS := $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS))
 
 $(B)/eco.hash: $(B)/5_route.odb $(ECO_LEVEL_INPUTS) FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
-	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS))
 
-$(B)/5_3_eco.odb: $(B)/eco.hash
+$(B)/5_3_eco_placed.odb: $(B)/eco.hash
 	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(if $(filter vpu_top,$(LEVEL)),$(ROUTED_LANE_LIBS))" \
-	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
 	  LANE_LEF=$(LANE_B)/vpu_lane.lef BUILT_LEF=$(EARLY_B)/vpu_lane.lef \
 	  STAGE=flow/eco.tcl $(OPENROAD) -log $(B)/5_3_eco.log flow/run.tcl
+
+# The changed nets are routed in a step of its own, from the repaired database.
+$(B)/eco_route.hash: $(B)/5_3_eco_placed.odb FORCE
+	@$(STAMP) $@ $< flow/eco_route.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
+	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+
+$(B)/5_3_eco.odb: $(B)/eco_route.hash
+	DB_IN=$(B)/5_3_eco_placed.odb DB_OUT=$@ LEVEL_LIBS="$(if $(filter vpu_top,$(LEVEL)),$(ROUTED_LANE_LIBS))" \
+	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
+	  STAGE=flow/eco_route.tcl $(OPENROAD) -log $(B)/5_3_eco_route.log flow/run.tcl
 
 # GDS
 # The SRAM views have no layout, so their cells stay empty in the stream.

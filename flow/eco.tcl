@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED LEVEL
 # Both levels end with this stage on their routed database: the last port buffers, slew, clock
-# sink and timing repairs on extracted wires, the new and resized cells placed with every other
-# cell held, and only the nets whose pins changed routed again (the rest keep their wires).
+# sink and timing repairs on extracted wires, and the new and resized cells placed with every
+# other cell held. Only the nets whose pins changed lose their wires and get new guides;
+# flow/eco_route.tcl then routes them, and the rest keep their wires.
 source flow/load.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
@@ -248,27 +249,4 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: guides cleared on $cleared nets that keep their wires"
-write_db $::env(B)/5_3_eco_placed.odb
-
-detailed_route -output_drc $::env(B)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-write_db $::env(B)/5_3_eco_routed.odb
-
-# FILL
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(B)/5_3_eco_out.spef
-read_spef -corner slow $::env(B)/5_3_eco_out.spef
-read_spef -corner fast $::env(B)/5_3_eco_out.spef
-report_state after
-
 write_db $::env(DB_OUT)
