@@ -198,11 +198,15 @@ $(B)/5_route.odb: $(B)/route.hash
 	DB_IN=$(B)/5_1_grt.odb DB_OUT=$@ DROUTE_END_ITER=$(DROUTE_END_ITER) STAGE=flow/route.tcl $(OPENROAD) -log $(B)/5_route.log flow/run.tcl
 
 # ECO ON THE ROUTED LEVEL
-# Both levels end with a scripted ECO on the routed database (flow/eco.tcl): port buffers by
-# sign-off's rule, clock sinks moved off branch nets, slew, setup and hold repaired on extracted
-# wires, and only the changed nets routed again, to the router's own end. The top takes the
-# routed lane's timing views here, and checks that the lane's abstract is still the one it was
-# built with.
+# A scripted ECO on the routed database (flow/eco.tcl): port buffers by sign-off's rule, clock
+# sinks moved off branch nets, slew, setup and hold repaired on extracted wires; then only the
+# changed nets routed again (flow/eco_route.tcl). The top takes the routed lane's timing views
+# here, and checks that the lane's abstract is still the one it was built with. The route step
+# does not converge with this OpenROAD: on the lane its first pass ended with 1.68 million
+# violations and 3,905 nets broken where the kept wires are, and the router then crashed
+# (runs/lane_eco.rst). Until it does, each level finishes from its detailed route
+# (FINISH_FROM), and `make eco` stands apart from the chain.
+FINISH_FROM ?= 5_route
 ECO_DROUTE_END_ITER ?= 64
 ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
 ECO_LEVEL_INPUTS := $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS))
@@ -230,11 +234,11 @@ $(B)/5_3_eco.odb: $(B)/eco_route.hash
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds) \
   $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/6_final.gds)
 
-$(B)/finish.hash: $(B)/5_3_eco.odb FORCE
+$(B)/finish.hash: $(B)/$(FINISH_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(GDS_FILES)
 
 $(B)/6_final.gds: $(B)/finish.hash
-	DB_IN=$(B)/5_3_eco.odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
+	DB_IN=$(B)/$(FINISH_FROM).odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEVEL_LEFS) \
 	  --reference-dir $(B)
@@ -385,6 +389,8 @@ picture: $(B)/3_place.odb
 SIGNOFF_OUT := build/signoff
 OWN_OUT     := build/checks/own
 SIGNOFF_THREADS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS    ?=
 
 .PHONY: signoff signoff-lane signoff-top signoff-own
 
@@ -397,11 +403,11 @@ signoff:
 
 signoff-lane:
 	$(MAKE) LEVEL=vpu_lane THREADS=$(SIGNOFF_THREADS) finish views
-	signoff run signoff/vpu_lane.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/vpu_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top:
 	$(MAKE) LEVEL=vpu_top THREADS=$(SIGNOFF_THREADS) finish
-	signoff run signoff/vpu_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/vpu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@mkdir -p $(OWN_OUT)
@@ -431,6 +437,10 @@ signoff-own:
 	OUT=$(OWN_OUT)/scan_top scripts/scan_shift_sim.sh vpu_top $(TOP_B)/6_final.v $(LANE_B)/6_final.v > $(OWN_OUT)/scan_top.log 2>&1 \
 	  || { echo "scan_shift_sim top failed"; failed=1; }; \
 	scripts/sim_fourstate.sh > $(OWN_OUT)/fourstate.log 2>&1 || { echo "sim_fourstate failed"; failed=1; }; \
+	for level in vpu_lane vpu_top; do \
+	  $(PYTHON) scripts/drc_full.py build/flow/$$level/6_final.gds $(OWN_OUT)/drc_$$level > $(OWN_OUT)/drc_full_$$level.log 2>&1 \
+	    || { echo "drc_full $$level failed"; failed=1; }; \
+	done; \
 	grep -h "FIGURE\|PASS\|FAIL" $(OWN_OUT)/*.log; \
 	exit $$failed
 
