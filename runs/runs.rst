@@ -337,6 +337,24 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - not run
      - 72,680 um2 design, 83%; 1,220 hold buffers
+   * - the same top, repaired at global route and routed
+     - 3f22104
+     - detailed route (12 passes)
+     - +11.5
+     - 0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 6 buffers, 226 hold buffers and 41 resized cells more
+   * - lane ECO on the routed database
+     - 3f22104
+     - repaired; route of the changed nets stopped
+     - +1.8 before
+     - 0
+     - -0.3 before
+     - not run
+     - 1,683,396 after one pass (router)
+     - 39 port buffers, 1 clock buffer, 5 buffers, 431 hold buffers
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -381,3 +399,5 @@ Records:
   slew fixes, tried up to placement.
 * `lane_rebuild.rst <lane_rebuild.rst>`_: the lane rebuilt around the smaller
   forward network, to detailed route.
+* `lane_eco.rst <lane_eco.rst>`_: the scripted ECO on the routed lane, whose
+  repairs work and whose route of the changed nets does not converge.

@@ -1,6 +1,80 @@
 Top clock tree and routing
 ==========================
 
+Rebuild around the lane at RTL 3f22104
+--------------------------------------
+
+The top placed and clocked around the rebuilt lane (runs/top_prep.rst, RTL
+3f22104) was routed globally, repaired on the router's wires and routed in detail
+to the router's end in this pass (commit fa0fc4d, ``make LEVEL=vpu_top
+THREADS=10 route``). The sections after this one are the first freeze's.
+
+Global route and repair. ``flow/route_global_top.tcl`` runs the shared global
+route (adjustment 0.25 on M2 to M7, no overflow; M3 49.5%, 773,937 um) and then
+repairs setup and hold on the router's parasitics before the detailed router sees
+the top. At global route the stage read -199.2 ps, but those paths all started at
+``scan_en``: the flow leaves the scan enable free with eight periods for its paths,
+and the limit between the clocks had overridden that for the ring's scan enables.
+With the same eight periods on those paths (neither sign-off mode times them,
+scan_en being constant in both) the top's own paths read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - worst endpoints
+   * - before repair
+     - -31.5
+     - -1,344.7 (283 endpoints)
+     - -19.7 (207 endpoints)
+     - u_xlane.beat_value, u_seq.u_resv.tt_q, u_mem.g_agu[1] element address
+   * - after repair
+     - +11.5
+     - 0
+     - +5.0
+     - 
+
+The repair inserted 6 buffers and 226 hold buffers and resized 41 cells
+(setup margin 10 ps, hold margin 5 ps). No slew or capacitance violator was left.
+
+Detailed route. Both levels now route to the router's own end (64 passes at
+most). The top's violations by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 to 10
+     - 11
+   * - violations
+     - 27,382
+     - 5,791
+     - 4,959
+     - 309
+     - 78
+     - 24
+     - 7
+     - 3
+     - 1
+     - 0
+
+The route took 2 h 13 min on 10 threads (17 h 24 min of processor time), with a
+peak of 29.6 GB; the first freeze's top left 6,081 violations after two passes.
+For about ten minutes of that time the run was held (SIGSTOP) to give the lane's
+ECO memory; the machine's 47 GB do not hold both routers at once.
+
+
 This pass of the top ran while the lane was still being routed. The top was
 placed against views of the placed lane (``build/flow/vpu_lane/early``) and
 clocked and routed against views written from the lane's clock-tree database
