@@ -49,14 +49,16 @@ def main():
     lane, top = f"{flow}/vpu_lane", f"{flow}/vpu_top"
 
     # CONSISTENCY
-    # The lane's views must come from its final database, and the top must have been repaired
-    # against exactly these views and finished with this lane's GDS.
+    # The lane's views must come from its final database, the top must have been linked with
+    # this very abstract (the one abstract from placement to hand-off) and finished with this
+    # lane's GDS. The top's tree and repairs were timed against the clocked lane's views, and
+    # sign-off against these routed ones: the manifest says so, since there is no ECO stage in
+    # the chain that reads them.
     lane_db = sha256(f"{lane}/6_final.odb")
     if stamped(f"{lane}/views.hash", f"{lane}/6_final.odb") != lane_db:
         sys.exit("handoff_manifest: the lane's views were not written from its 6_final.odb")
-    for name in ("vpu_lane.lef", "vpu_lane_slow.lib", "vpu_lane_fast.lib"):
-        if stamped(f"{top}/eco.hash", f"{lane}/{name}") != sha256(f"{handoff}/vpu_lane/{name}"):
-            sys.exit(f"handoff_manifest: the top's ECO stage was built against another {name}")
+    if stamped(f"{top}/link.hash", f"{lane}/early/vpu_lane.lef") != sha256(f"{handoff}/vpu_lane/vpu_lane.lef"):
+        sys.exit("handoff_manifest: the top was linked with another lane abstract")
     if stamped(f"{top}/finish.hash", f"{lane}/6_final.gds") != sha256(f"{handoff}/vpu_lane/vpu_lane.gds"):
         sys.exit("handoff_manifest: the top's GDS holds another lane GDS")
 
@@ -66,6 +68,8 @@ def main():
                              text=True).stdout.strip()
     lines = [f"# Hand-off views of commit {commit or 'unknown'}"
              + (", work tree with uncommitted changes" if changed else ""),
+             "# The top was placed against the placed lane's timing views and clocked, repaired and",
+             "# routed against the clocked lane's; its sign-off read the routed lane's views below.",
              "# view  source database sha256  made from"]
     for level in ("vpu_lane", "vpu_top"):
         database = f"{flow}/{level}/6_final.odb"

@@ -26,13 +26,18 @@ again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um. The rebuilt lane routes without a violation (19
-router passes), and its sign-off run leaves only small items open: 2 DRC markers
-at its clock pin, hold -0.3 ps on one endpoint, 53 slew pins, 39 unbuffered inputs
-and one clock pin's slew (runs/lane_rebuild.rst). The top has not yet been rebuilt
-around this lane: its routed figures below are from the first freeze
-(runs/top_eco.rst), and the picture above shows that top. Every open item stands
-in signoff/pending with its figure.
+netlist, is 110.592 x 144.72 um; it routes without a violation (runs/lane_rebuild.rst).
+The top, built around it, repaired at global route and routed to no violation in
+12 passes (runs/top_route.rst), passes LVS, routing, IR drop and the macro check
+at sign-off. Open at sign-off: in the lane, 2 DRC markers at its clock pin, hold
+-0.3 ps on one endpoint, 53 slew pins, 39 unbuffered inputs and one clock pin's
+slew; at the top, hold -29.1 ps at FF on 99 lane-to-spine endpoints, setup -1.9 ps
+on one endpoint, 54 slew pins and one clock pin 0.4 ps over its slew limit. The
+scripted ECO stage that would mend most of these repairs them, but the router
+does not reroute only the changed nets (runs/lane_eco.rst), so both levels finish
+from their detailed route. Every open item stands in signoff/pending with its
+figure. The figures below come from `make signoff` run in a clean clone of commit
+93de91f, whose flow and design files are those of this commit (runs/runs.rst).
 
 Targets and results
 -------------------
