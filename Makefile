@@ -21,18 +21,20 @@ OPENROAD_PY := openroad -python -threads $(THREADS) -exit
 ifeq ($(LEVEL),vpu_top)
 SYNTH_BLACKBOXES := vpu_lane
 # The top is linked and placed against views of the placed lane, and clocked and routed against
-# views of the clocked lane, so that it can be built while the lane is routed. Sign-off and flat
-# timing read the routed lane's views.
+# views of the globally routed lane, so that it can be built while the lane is routed in detail.
+# Sign-off and flat timing read the routed lane's views. The abstract is one file throughout.
 EARLY_B    := $(LANE_B)/early
-CLOCKED_B  := $(LANE_B)/clocked
+GROUTED_B  := $(LANE_B)/grouted
 LEVEL_LEFS := $(EARLY_B)/vpu_lane.lef
 PLACE_LIBS := $(addprefix $(EARLY_B)/vpu_lane_,slow.lib fast.lib typical.lib)
-LEVEL_LIBS := $(addprefix $(CLOCKED_B)/vpu_lane_,slow.lib fast.lib typical.lib)
+LEVEL_LIBS := $(addprefix $(GROUTED_B)/vpu_lane_,slow.lib fast.lib typical.lib)
+LANE_LATENCY := $(GROUTED_B)/clock_latency.txt
 else
 SYNTH_BLACKBOXES :=
 LEVEL_LEFS :=
 PLACE_LIBS :=
 LEVEL_LIBS :=
+LANE_LATENCY :=
 endif
 
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR B LANE_B
@@ -151,12 +153,12 @@ $(B)/3_place.odb: $(B)/detail.hash
 # The top's H-tree to the lane taps is scripted; the tree builder makes the rest.
 CTS_FROM := $(if $(filter vpu_top,$(LEVEL)),4_1_htree,3_place)
 
-$(B)/cts.hash: $(B)/3_place.odb $(LEVEL_LIBS) $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/clock_latency.txt) FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/htree.py $(TIMING_INPUTS) $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/clock_latency.txt)
+$(B)/cts.hash: $(B)/3_place.odb $(LEVEL_LIBS) $(LANE_LATENCY) FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/eco_rules.tcl flow/htree.py $(TIMING_INPUTS) $(LANE_LATENCY)
 
 $(B)/4_cts.odb: $(B)/cts.hash
 	$(if $(filter vpu_top,$(LEVEL)),$(OPENROAD_PY) -log $(B)/4_1_htree.log flow/htree.py $(B)/3_place.odb $(B)/4_1_htree.odb)
-	DB_IN=$(B)/$(CTS_FROM).odb DB_OUT=$@ STAGE=flow/cts.tcl $(OPENROAD) -log $(B)/4_cts.log flow/run.tcl
+	DB_IN=$(B)/$(CTS_FROM).odb DB_OUT=$@ LANE_LATENCY=$(LANE_LATENCY) STAGE=flow/cts.tcl $(OPENROAD) -log $(B)/4_cts.log flow/run.tcl
 
 # GLOBAL ROUTE
 $(B)/groute.hash: $(B)/$(GROUTE_FROM).odb $(LEVEL_LIBS) FORCE
@@ -179,7 +181,7 @@ $(B)/ir_VDD.csv: $(B)/ir.hash
 GRT_STAGE := flow/route_global$(if $(filter vpu_top,$(LEVEL)),_top).tcl
 
 $(B)/grt.hash: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route_global.tcl $(filter-out flow/route_global.tcl,$(GRT_STAGE)) $(TIMING_INPUTS)
+	@$(STAMP) $@ $< flow/route_global.tcl flow/eco_rules.tcl $(filter-out flow/route_global.tcl,$(GRT_STAGE)) $(TIMING_INPUTS)
 
 $(B)/5_1_grt.odb: $(B)/grt.hash
 	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=$(GRT_STAGE) $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
@@ -212,7 +214,7 @@ ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
 ECO_LEVEL_INPUTS := $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS))
 
 $(B)/eco.hash: $(B)/5_route.odb $(ECO_LEVEL_INPUTS) FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS))
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_rules.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS))
 
 $(B)/5_3_eco_placed.odb: $(B)/eco.hash
 	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(if $(filter vpu_top,$(LEVEL)),$(ROUTED_LANE_LIBS))" \
@@ -235,7 +237,7 @@ GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_2201
   $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/6_final.gds)
 
 $(B)/finish.hash: $(B)/$(FINISH_FROM).odb FORCE
-	@$(STAMP) $@ $< flow/finish.tcl $(GDS_FILES)
+	@$(STAMP) $@ $< flow/finish.tcl flow/via_pads.tcl $(GDS_FILES)
 
 $(B)/6_final.gds: $(B)/finish.hash
 	DB_IN=$(B)/$(FINISH_FROM).odb STAGE=flow/finish.tcl $(OPENROAD) -log $(B)/6_final.log flow/run.tcl
@@ -283,19 +285,25 @@ $(EARLY_B)/vpu_lane.lef: $(EARLY_B)/views.hash
 
 $(PLACE_LIBS): $(EARLY_B)/vpu_lane.lef
 
-# Views of the clocked lane, for the top's tree and routing
-$(CLOCKED_B)/views.hash: $(LANE_B)/4_cts.odb FORCE
-	@mkdir -p $(CLOCKED_B)
-	@$(STAMP) $@ $< flow/views.tcl flow/lane_abstract.py flow/run.tcl constraints/vpu_lane_func.sdc
+# Views of the globally routed lane, for the top's tree and routing: its clock and data wires as
+# the router laid them, so that the top's tree is balanced to a lane latency near the routed
+# one. The views of the clocked lane, on placement estimates, put the lane's outputs later than
+# the routed lane's, and a top balanced to them missed hold by 29.1 ps at FF on the routed views
+# (make signoff at 93de91f).
+$(GROUTED_B)/views.hash: $(LANE_B)/5_1_grt.odb FORCE
+	@mkdir -p $(GROUTED_B)
+	@$(STAMP) $@ $< $(LANE_B)/5_1_grt.guide flow/views.tcl flow/lane_abstract.py flow/run.tcl constraints/vpu_lane_func.sdc
 
-$(CLOCKED_B)/vpu_lane.lef: $(CLOCKED_B)/views.hash
+$(GROUTED_B)/vpu_lane.lef: $(GROUTED_B)/views.hash
 	for corner in slow fast typical; do \
-	  LEVEL=vpu_lane B=$(CLOCKED_B) DB_IN=$(LANE_B)/4_cts.odb VIEW_CORNER=$$corner \
-	    STAGE=flow/views.tcl $(OPENROAD) -log $(CLOCKED_B)/views_$$corner.log flow/run.tcl || exit 1; \
+	  LEVEL=vpu_lane B=$(GROUTED_B) DB_IN=$(LANE_B)/5_1_grt.odb VIEW_CORNER=$$corner \
+	    STAGE=flow/views.tcl $(OPENROAD) -log $(GROUTED_B)/views_$$corner.log flow/run.tcl || exit 1; \
 	done
-	$(OPENROAD_PY) flow/lane_abstract.py $(LANE_B)/4_cts.odb $@
+	$(OPENROAD_PY) flow/lane_abstract.py $(LANE_B)/5_1_grt.odb $@
 
-$(LEVEL_LIBS): $(CLOCKED_B)/vpu_lane.lef
+$(GROUTED_B)/clock_latency.txt: $(GROUTED_B)/vpu_lane.lef ;
+
+$(LEVEL_LIBS): $(GROUTED_B)/vpu_lane.lef
 
 $(LANE_B)/3_place.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane place
@@ -303,8 +311,8 @@ $(LANE_B)/3_place.odb: FORCE
 $(LANE_B)/6_final.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane finish
 
-$(LANE_B)/clock_latency.txt $(LANE_B)/4_cts.odb: FORCE
-	$(MAKE) LEVEL=vpu_lane cts
+$(LANE_B)/5_1_grt.odb: FORCE
+	$(MAKE) LEVEL=vpu_lane $(LANE_B)/5_1_grt.odb
 
 $(LANE_B)/ir_VDD.csv: FORCE
 	$(MAKE) LEVEL=vpu_lane ir

@@ -38,8 +38,18 @@ if {$::env(LEVEL) eq "vpu_top"} {
   # the names of escaped nets
   lappend cts_args -clk_nets [join $spine_nets " "]
 }
+if {$::env(LEVEL) eq "vpu_top"} {
+  # One leaf pin of the top's spine tree read 60.4 ps of slew at TT against 60 (make signoff at
+  # 93de91f): leaf clusters of at most 40 um, below the builder's default, shorten the longest
+  # leaf wires.
+  lappend cts_args -sink_clustering_max_diameter 40
+}
 repair_clock_inverters
 clock_tree_synthesis {*}$cts_args
+
+# Registers left on branch nets get a leaf net (flow/eco_rules.tcl), before hold repair sees them
+source flow/eco_rules.tcl
+move_branch_sinks cts
 
 # Leaf nets of the ungated tree: reached from the clock port through clock buffers only
 set ungated {}
@@ -128,7 +138,8 @@ if {$::env(LEVEL) eq "vpu_lane"} {
   # Lane port budgets count from the lane registers' mean clock arrival, so the spine's registers
   # must be clocked at the tap arrival plus that latency. Buffers are added in front of the
   # spine's tree, one at a time, until its mean arrival reaches the target.
-  set handle [open $::env(LANE_B)/clock_latency.txt]
+  # The lane's mean register latency as its globally routed views give it (flow/views.tcl)
+  set handle [open $::env(LANE_LATENCY)]
   set lane_latency [string trim [read $handle]]
   close $handle
   set tap_arrival [get_property [get_pins u_lane0/clk] arrival_max_rise]

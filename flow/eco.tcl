@@ -68,130 +68,17 @@ foreach net [$block getNets] {
 # again at the end.
 global_route -start_incremental
 
-# PORT BUFFERS
-# Placement's rule first (flow/port_buffers.tcl), which lets an input meet a flop's data pin.
-# Every flop here is a scan flop, whose data pin enters its scan mux, and sign-off counts that
-# pin as logic: so an input that reaches one gets a buffer at its pin too.
+# PORT BUFFERS AND CLOCK SINKS (flow/eco_rules.tcl)
+# Placement's port rule first, then sign-off's for scan flops' data pins; then registers left on
+# the tree's branch nets. The tree and global route stages apply the same rules, so here they
+# mend only what the detailed route's repairs left.
 source flow/port_buffers.tcl
-set dbu [$block getDbUnitsPerMicron]
-set scan_data {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
-  if {[$bterm getName] in {clk ring_clk}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set reaches 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
-      set reaches 1
-    }
-  }
-  if {!$reaches} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-    -buffer_name eco_port_buffer_[llength $scan_data] -net_name eco_port_net_[llength $scan_data] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  lappend scan_data [$bterm getName]
-}
-puts "eco: [llength $scan_data] inputs into scan flops' data pins buffered ([lrange $scan_data 0 9])"
-
-# CLOCK SINKS ON BRANCH NETS
-# The tree builder can leave a register on a net between two levels of its tree, where the
-# wire reaches across the level and the register's clock pin sees the branch's slew (165 ps at
-# TT on the lane's u_bankctl.select, against 60). Such a register moves to the nearest leaf net
-# below its own branch, through buffers only, so that it stays behind the same clock gates, or,
-# with no leaf buffer near, gets a leaf buffer of its own.
-# Clock gates stay where the builder put them, with their subtrees.
-# A register within this reach of a leaf buffer joins its net; one farther away gets its own.
-set ::leaf_reach_um 15
-proc leaf_nets_below {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match clkbuf_* [$inst getName]]} continue
-      set out [[$inst findITerm Y] getNet]
-      if {$out eq "NULL"} continue
-      if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lappend leaves [list $inst $out]
-      } else {
-        lappend queue $out
-      }
-    }
-  }
-  return $leaves
-}
-set moved {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set buffers 0
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
-      incr buffers
-    } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"
-              && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$buffers == 0 || [llength $sinks] == 0} continue
-  set leaves [leaf_nets_below $net]
-  if {[llength $leaves] == 0} {
-    error "eco: no leaf clock net below [$net getName]"
-  }
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found sx sy
-    set best ""
-    foreach leaf $leaves {
-      lassign [[lindex $leaf 0] getLocation] dx dy
-      set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [lindex $leaf 1]
-        set best_distance $distance
-      }
-    }
-    set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
-    if {$microns <= $::leaf_reach_um} {
-      $iterm disconnect
-      $iterm connect $best
-      lappend moved "[[$iterm getInst] getName] from [$net getName] to [$best getName],\
-        [format %.1f $microns] um from its buffer"
-    } else {
-      # No leaf within reach: the register gets a leaf buffer of its own, beside it.
-      set name clkbuf_leaf_eco_[llength $moved]
-      set leaf_master [[lindex $leaves 0 0] getMaster]
-      insert_buffer -buffer_cell [$leaf_master getName] -net [$net getName] \
-        -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] \
-        -location [list [expr {double($sx) / [$block getDbUnitsPerMicron]}] [expr {double($sy) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name $name -net_name clknet_leaf_eco_[llength $moved]
-      # The buffer and its net may be renamed on insertion: they are found from the register.
-      set new_net [$iterm getNet]
-      $new_net setSigType CLOCK
-      set buffer [[$new_net getFirstOutput] getInst]
-      lappend moved "[[$iterm getInst] getName] from [$net getName] to a new [$leaf_master getName]\
-        ([$buffer getName] on [$new_net getName]), the nearest leaf being [format %.1f $microns] um away"
-    }
-  }
-}
-puts "eco: [llength $moved] clock sinks moved to leaf nets"
-foreach line $moved {
-  puts "  $line"
-}
+source flow/eco_rules.tcl
+set scan_data [buffer_scan_data_inputs eco]
+set moved [move_branch_sinks eco]
 
 # REPAIR
-# As at placement, test_mode is freed for repair_design, and the cells' slew limit is set on
-# the design (the top's lanes' inputs have none in their timing views). The slew margin covers
-# the gap between this extraction and sign-off's.
-set_max_transition 320 [current_design]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+repair_slew 10
 
 # Margins cover the difference between this extraction and sign-off's (maximum RC at SS,
 # minimum at FF), and at the top flat timing's few picoseconds more at the lane inputs. At the

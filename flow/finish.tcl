@@ -1,5 +1,9 @@
 read_db $::env(DB_IN)
 
+# Via pads to widths the deck allows (flow/via_pads.tcl)
+source flow/via_pads.tcl
+legal_via_pads
+
 # DATABASE AND NETLIST
 write_db $::env(B)/6_final.odb
 write_def $::env(B)/6_final.def

@@ -143,9 +143,11 @@ for index, (layer, name) in enumerate(ordered):
 
 # CLOCK TAP
 # The clock pin is the tap of the top's H-tree: M5, mid-height. Its x is moved to the register
-# centroid once the cells are placed.
+# centroid once the cells are placed. Its width, 0.12 um, is one of M5's widths in the technology
+# LEF's width table: at 0.096 um, an even multiple of M5's minimum width, the deck's M5.W.3 marked
+# both of its ends.
 tap_x = plan.snap((rf_x + core[0]) / 2, 0.048) + 0.012
 tcl(f"place_pin -pin_name clk -layer {plan.LANE_CLOCK_LAYER} -location {{{tap_x:.3f} {height / 2:.3f}}} "
-    f"-pin_size {{0.096 0.4}} -placed_status")
+    f"-pin_size {{0.12 0.4}} -placed_status")
 
 design.writeDb(target)

@@ -133,6 +133,9 @@ middle_x0 = (spine_x0 + spine_x1 - middle_w) / 2
 bounds = {"west": (spine_x0, middle_x0), "middle": (middle_x0, middle_x0 + middle_w),
           "east": (middle_x0 + middle_w, spine_x1)}
 tracks = {"M3": (0.009, 0.036), "M5": (0.012, 0.048), "M7": (0.016, 0.064)}
+# M7 pins take M7's minimum width: at 0.064 um, twice that width, the deck's M7.W.3 marked them
+# (make signoff at 93de91f). On M3 and M5, 0.064 um is no multiple of the minimum width.
+pin_width = {"M3": 0.064, "M5": 0.064, "M7": 0.032}
 for segment, pins in segments.items():
     low, high = bounds[segment]
     step = (high - low) / len(pins)
@@ -140,6 +143,6 @@ for segment, pins in segments.items():
         offset, pitch = tracks[layer]
         x = offset + plan.snap(low + (index + 0.5) * step - offset, pitch)
         tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} 0}} "
-            f"-pin_size {{0.064 0.5}} -force_to_die_boundary -placed_status")
+            f"-pin_size {{{pin_width[layer]} 0.5}} -force_to_die_boundary -placed_status")
 
 design.writeDb(target)

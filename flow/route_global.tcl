@@ -21,14 +21,28 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # In the lane the bank read data cross from the macros at the east edge to the spine edge. The
 # router's wires there cost the macro select's outputs 124 ps against the placement estimate
 # (-102.0 ps at global route, +22.6 ps after the tree), so the lane repairs setup and hold here
-# and routes the cells that moved again. The top is repaired in its ECO stage.
+# and routes the cells that moved again. The top is repaired by flow/route_global_top.tcl.
+# Before the repair, the rules that sign-off holds and the ECO stage used to mend after the
+# detailed route (flow/eco_rules.tcl): inputs into scan flops' data pins get a port buffer, and
+# slew is repaired with a margin (the first rebuilt lane ended with 53 pins over the limit at SS
+# and 39 such inputs, runs/lane_eco.rst). The hold margin went from 5 to 8 ps, since 5 left
+# -0.3 ps at FF at sign-off. The router follows every change from the incremental start on.
 estimate_parasitics -global_routing
 if {$::env(LEVEL) eq "vpu_lane"} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  source flow/eco_rules.tcl
   global_route -start_incremental
+  buffer_scan_data_inputs grt
+  repair_slew 15
+  # Setup fell 17 ps from global to detailed route in the first rebuild (+18.9 to +1.8 ps at
+  # sign-off, runs/lane_rebuild.rst), and the hold buffers take some of what the setup repair
+  # gives (+11.0 to +0.5 ps in the first try at these margins): so setup is repaired with a
+  # margin of 25 ps, then hold, then setup again.
+  repair_timing -setup -setup_margin 25 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+  repair_timing -setup -setup_margin 20 -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 estimate_parasitics -global_routing

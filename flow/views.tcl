@@ -9,15 +9,34 @@ foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
 # write_timing_model would count a port's driver into every arc, so the views are written
 # without any. The model's arcs are tables over the input slew, which the top then supplies.
 proc set_driving_cell {args} {}
-set ::clock_tree_built [regexp {(4_cts|6_final)\.odb$} $::env(DB_IN)]
+set ::clock_tree_built [regexp {(4_cts|5_1_grt|6_final)\.odb$} $::env(DB_IN)]
 read_sdc constraints/vpu_lane_func.sdc
-# Views of the routed lane carry its extracted wires; earlier ones an estimate from placement.
+# Views of the routed lane carry its extracted wires, those of the globally routed lane the
+# router's wires, earlier ones an estimate from placement.
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match *6_final.odb $::env(DB_IN)]} {
   read_spef $::env(B)/6_final.spef
+} elseif {[string match *5_1_grt.odb $::env(DB_IN)]} {
+  set_wire_rc -clock -layer M5
+  read_guides [file rootname $::env(DB_IN)].guide
+  estimate_parasitics -global_routing
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name vpu_lane_$corner $::env(B)/vpu_lane_$corner.lib
+
+# The mean clock arrival at the lane's registers, at the slow corner: the top's tree brings the
+# spine's registers to the tap arrival plus this latency (flow/cts.tcl).
+if {$corner eq "slow" && $::clock_tree_built} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set handle [open $::env(B)/clock_latency.txt w]
+  puts $handle [format "%.1f" [expr {$total / $count}]]
+  close $handle
+}
