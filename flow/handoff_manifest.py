@@ -51,7 +51,7 @@ def main():
     # CONSISTENCY
     # The lane's views must come from its final database, the top must have been linked with
     # this very abstract (the one abstract from placement to hand-off) and finished with this
-    # lane's GDS. The top's tree and repairs were timed against the clocked lane's views, and
+    # lane's GDS. The top's tree and repairs were timed against the globally routed lane's views, and
     # sign-off against these routed ones: the manifest says so, since there is no ECO stage in
     # the chain that reads them.
     lane_db = sha256(f"{lane}/6_final.odb")
@@ -69,7 +69,7 @@ def main():
     lines = [f"# Hand-off views of commit {commit or 'unknown'}"
              + (", work tree with uncommitted changes" if changed else ""),
              "# The top was placed against the placed lane's timing views and clocked, repaired and",
-             "# routed against the clocked lane's; its sign-off read the routed lane's views below.",
+             "# routed against the globally routed lane's; its sign-off read the routed lane's views below.",
              "# view  source database sha256  made from"]
     for level in ("vpu_lane", "vpu_top"):
         database = f"{flow}/{level}/6_final.odb"

@@ -103,17 +103,20 @@ reruns when the content of its inputs changes):
     make LEVEL=vpu_lane route      # global route, then detailed route and fill
     make LEVEL=vpu_lane finish     # database, DEF, netlist, SPEF and GDS
     make LEVEL=vpu_lane views      # abstract LEF and Liberty per corner of the routed lane
-    make LEVEL=vpu_top eco         # the top with the four lanes, H-tree included, routed and repaired
+    make LEVEL=vpu_top route       # the top with the four lanes, H-tree included, repaired and routed
     make LEVEL=vpu_top finish      # database, DEF, netlist, SPEF and GDS of the top
     make signoff                   # both levels to GDS, signoff run on each, the own scripts
     make handoff                   # the hand-off views of both levels under build/handoff
 
 The top is placed against timing views of the placed lane and clocked and routed
-against those of the clocked lane, always with the one lane abstract that
-`flow/lane_abstract.py` writes from the lane's outline and pins. Its ECO stage
-(`flow/eco.tcl`) then takes the routed lane's views, buffers the ports that meet
-logic, repairs slew, setup and hold on extracted wires and routes the top again;
-sign-off reads the routed lane's views. The lane has no ECO stage yet. `make signoff`
+against those of the globally routed lane, always with the one lane abstract that
+`flow/lane_abstract.py` writes from the lane's outline and pins; its tree brings
+the spine's registers to the tap arrival plus the globally routed lane's mean
+register latency. Port buffers into scan data pins, clock sinks on branch nets and
+slew are repaired before the detailed route (`flow/eco_rules.tcl`), so both levels
+finish from their detailed route; the scripted ECO stage (`make eco`,
+`flow/eco.tcl`) stands apart, since its route step does not converge with this
+OpenROAD (runs/lane_eco.rst). Sign-off reads the routed lane's views. `make signoff`
 takes hours and runs outside CI.
 
 Tools: the project needs the installed `signoff` command (its sign-off), OpenROAD,
