@@ -121,3 +121,104 @@ would have been 509.4 ps, so the spine's registers stand about 41 ps early of
 the lane's. The guides' estimate is further from the routed latency than the
 placement estimate was, in the other direction: the top's result below shows
 what that costs.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - figures
+   * - placement
+     - 82%, against the placed lane's views
+   * - clock tree
+     - tap arrival 246.8 ps, spine registers at 468.0 ps after 3 delay
+       buffers (target 474.7 ps), 1,297 hold buffers; -118.1 ps on placement
+       estimates before any setup repair
+   * - global route
+     - no overflow (21.7% in all), 771,822 um; -27.7 ps (TNS -2,625.4 ns),
+       hold -12.6 ps before repair; 13 slew buffers, 7 buffers and 40 cells
+       resized for setup, 586 hold buffers; +21.3 ps, hold +7.6 ps after. No
+       input reaches a scan data pin unbuffered.
+   * - detailed route
+     - 0 violations after 7 passes (26,931 / 5,387 / 4,475 / 160 / 4 / 1 / 1 /
+       0), 35 minutes on 13 threads (the last build: 12 passes, 2 h 13 min)
+
+Top sign-off (``signoff run signoff/vpu_top.toml -j 10``, 27 minutes, with
+the routed lane's views)::
+
+    SIGNOFF FAIL vpu_top (not signed off): 24 passed; failed: routing, electrical;
+    open: drc, slack, clocks, levels
+
+* electrical failed only because its pending row found nothing left to fail:
+  the 54 slew pins of the last build are gone. The row is removed.
+* routing: 3 M7 spacing markers between VSS straps and signal wires
+  (``bank_rdata[205]`` at 126.263, 129.947 um; ``net7201``; ``net9250``), which
+  the router's own count, 0, does not hold. New in this build; a pending row.
+* slack: setup +1.2 ps at SS. Hold -10.6 ps at FF on 7 endpoints and -1.7 ps at
+  TT on 2, all from lane outputs into the spine (``u_lane1/xs_data[5]`` to
+  ``u_xlane.source_q[69]``), against -29.1 ps on 99 endpoints in the last build.
+  The repair read the globally routed lane's fast view, whose clock-to-output
+  on ``xs_data[5]`` is 212.97 ps at the smallest load, and the routed lane's is
+  200.51 ps: 12.5 ps earlier, more than the 8 ps margin.
+* clocks: one pin at 65.3 ps against 60 at TT, ``u_dma_if.u_queue.head_data[139]``,
+  on ``clkbuf_4_0_0`` of the gated ``u_dma_if.u_queue.head_clk``, a BUFx12 that
+  drives 8 registers directly. The 40 um leaf diameter did not reach it, and
+  ``move_branch_sinks`` leaves it, since no buffer hangs below it.
+* drc, sampled on 186 of 930 windows: the M4.W.3 and M7.W.3 markers of the last
+  build are gone. 14 M8.L.1 and 33 M9.L.1 markers (minimum feature length) near
+  (5, 90) and (150, 5) um, in the upper grid, remain.
+* IR drop 0.47%, LVS, macros and routing's opens and shorts pass.
+
+Own checks (``make signoff-own SIGNOFF_THREADS=4`` on these two runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS
+     - FF
+   * - tap spread, insertion, flat skew
+     - 0.6, 549.3, **156.3** ps
+     - 0.5, 343.5, **115.5** ps
+   * - flat setup
+     - **-24.7** ps, ``dma_rsp_ready`` to the clock gate
+       ``u_dma_if.u_fifo.u_head_icg``
+     - +272.4 ps
+   * - flat hold
+     - +1.7 ps
+     - **-12.7** ps, ``u_lane1`` ``xs_data[5]`` to ``u_xlane.source_q[69]``
+   * - flat hold, spine to lane
+     - +71.6 ps
+     - +13.8 ps
+   * - SLVT and hold-buffer shares, lane / over the top
+     - 14.15% and 3.65% / 16.47% and 4.30%, pass
+     -
+   * - scan shift, lane and top netlists; four-state reset
+     - pass, pass; pass
+     -
+
+The flat skew grew from 129.4 to 156.3 ps at SS: the spine's registers now stand
+about 35 ps before the routed lane's mean, where before they stood about 17 ps
+after it.
+
+What would close the rest
+-------------------------
+
+Each item below needs a new detailed route, which did not fit in this build's
+time; none was run.
+
+* Balance the top's tree to the routed lane's latency and repair the top's hold
+  against the routed lane's views: that serializes the top's tree after the
+  lane's detailed route (here the lane's route took 27 minutes and the top's 35,
+  so the cost is small). It addresses the lane-to-spine hold, the flat hold and
+  most of the flat skew.
+* A fanout limit for ``repair_design`` in the lane, for net2914.
+* Leaf buffers for registers driven straight from a high-level buffer of a
+  gated branch, and for the lane's ``u_bankctl.select`` a leaf nearer its
+  latency.
+* The M8 and M9 feature-length markers: the top's upper grid near the west
+  lanes and the bump feeds.

@@ -355,6 +355,24 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - not run
      - 1,683,396 after one pass (router)
      - 39 port buffers, 1 clock buffer, 5 buffers, 431 hold buffers
+   * - lane, sign-off rules before the detailed route (flow 317edd8)
+     - 3f22104
+     - GDS, sign-off run
+     - +21.6
+     - 0
+     - +4.2
+     - 0 at 0.30
+     - 0 (sampled windows)
+     - 5,192 um2 cells, 54.9%; 146 port buffers, 628 hold buffers at global route
+   * - top around that lane, tree balanced to the globally routed lane
+     - 3f22104
+     - GDS, sign-off run
+     - +1.2
+     - 0
+     - -10.6
+     - 0
+     - 47 (sampled windows), 3 routing markers
+     - 8,500 um2 cells, 82.6%; 586 hold buffers at global route
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -401,3 +419,6 @@ Records:
   forward network, to detailed route.
 * `lane_eco.rst <lane_eco.rst>`_: the scripted ECO on the routed lane, whose
   repairs work and whose route of the changed nets does not converge.
+* `lane_closure.rst <lane_closure.rst>`_: both levels rebuilt with sign-off's
+  rules applied before the detailed route and the top balanced to the globally
+  routed lane, their sign-off runs and own checks, and what would close the rest.

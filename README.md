@@ -26,26 +26,27 @@ again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um; it routes without a violation (runs/lane_rebuild.rst).
-The top, built around it, repaired at global route and routed to no violation in
-12 passes (runs/top_route.rst), passes LVS, routing, IR drop and the macro check
-at sign-off. Open at sign-off: in the lane, 2 DRC markers at its clock pin, hold
--0.3 ps on one endpoint, 53 slew pins, 39 unbuffered inputs and one clock pin's
-slew; at the top, hold -29.1 ps at FF on 99 lane-to-spine endpoints, setup -1.9 ps
-on one endpoint, 54 slew pins and one clock pin 0.4 ps over its slew limit. The
-scripted ECO stage that would mend most of these repairs them, but the router
-does not reroute only the changed nets (runs/lane_eco.rst), so both levels finish
-from their detailed route. Every open item stands in signoff/pending with its
-figure. The figures below come from `make signoff` run in a clean clone of commit
-93de91f, whose flow and design files are those of this commit (runs/runs.rst).
+netlist, is 110.592 x 144.72 um. In the last build (flow of commit 317edd8, on an
+empty build folder, runs/lane_closure.rst) the rules that sign-off holds are applied
+before the detailed route, and both levels route without a violation (lane 8
+passes, top 7). **The design is not signed off.** The lane's sign-off run passes
+slack (+21.6 ps, hold +4.2 ps), DRC, LVS and routing, and leaves open one 116-load
+net over the slew limit and one port register 0.8 ps over its skew limit. The
+top's passes setup (+1.2 ps), LVS, IR drop and electrical, and leaves open hold
+-10.6 ps at FF on 7 lane-to-spine endpoints, one clock pin's slew, 3 M7 spacing
+markers, 47 M8 and M9 feature-length markers, and, in the own scripts, flat skew
+and flat timing. Every open item stands in signoff/pending with its figure and
+cause. The sign-off runs of that build were not run with `--record`, so
+runs/signoff.csv still holds the figures recorded by `make signoff` at commit
+93de91f.
 
 Targets and results
 -------------------
 
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
-sign-off timing. Rows marked *first freeze* are from the design at 18a7702, whose
-lane did not route; they are kept until the top is rebuilt.
+sign-off timing. Routed and sign-off figures are from the build of
+runs/lane_closure.rst (RTL 3f22104, flow of 317edd8).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -58,24 +59,24 @@ lane did not route; they are kept until the top is rebuilt.
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 (the survivor changes only X0 right after reset, which the interface leaves undefined) | `signoff run --only mutants`, CI at 405b775 |
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
-| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,491 at synthesis (58708bc); *first freeze*: the size check passed | doc/plan.rst, runs/top_prep.rst |
-| SLVT share of cells | at most 28% | lane 23.8% at synthesis (3f22104); *first freeze* 14.89% over the top with four lanes | `scripts/cell_shares.py`, runs/top_eco.rst |
+| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/lane_closure.rst |
+| SLVT share of cells | at most 28% | lane 14.15%, 16.47% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/lane_closure.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
 | channel between partitions | at most 10 um | 6.48 um | top floorplan, 3f22104 |
-| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.2%, 366,057 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/lane_rebuild.rst |
-| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +18.9 ps after the stage's repair (-102.0 ps before) | runs/lane_rebuild.rst |
-| lane detailed route | no violation | lane 0 after 19 passes (first freeze 80,268 after one) | runs/lane_rebuild.rst |
-| top detailed route | no violation | *first freeze*: 5,671 after the ECO stage's two passes | runs/top_eco.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +1.8 ps and -0.3 ps (one endpoint), RTL 3f22104; top *first freeze* -2.8 ps and +3.0 ps | `signoff run`, runs/top_eco.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.86% at sign-off (3f22104, runs/lane_rebuild.rst); top 1.68% (flow estimate on the placed top, runs/top_prep.rst), *first freeze* 0.32% at sign-off | `signoff run`, `make ir` |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | *first freeze*: 1.9 ps; **619.5 ps**; **130.6 ps** at SS (FF 1.6, 389.2, 107.5 ps) | `scripts/clock_tree_report.tcl`, runs/top_eco.rst |
-| lane port register skew | 62.5 ps | 49.3 ps at sign-off (3f22104); lane flat skew 91.1 ps | runs/lane_rebuild.rst |
-| hold buffers | under 10% of cell area | lane 1,752 after the tree (3f22104); *first freeze* 3.04% over the top with four lanes | runs/lane_rebuild.rst, runs/top_eco.rst |
-| flat timing at SS and FF with parasitics | no violation | *first freeze*: setup **-740.9 ps** inside the lanes; hold **-45.2 ps** inside a lane, **-3.4 ps** from spine to lane at FF | `scripts/flat_sta.tcl`, runs/top_eco.rst |
-| scan shift through every chain | every bit after the chain's length | *first freeze*: passed on all 12 chains of the routed netlists | `scripts/scan_shift_sim.sh`, runs/first_signoff.rst |
-| `signoff run` at every level | SIGNOFF PASS | lane FAIL: 21 checks pass; DRC (2 markers), slack (hold -0.3 ps), clocks (one pin's slew) and electrical (53 slew pins, 39 unbuffered inputs) open, build/signoff/vpu_lane_rebuild; top not run on the new lane | signoff/pending |
+| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.1%, 365,533 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/lane_closure.rst |
+| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +24.9 ps after the stage's repair | runs/lane_closure.rst |
+| lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/lane_closure.rst |
+| top detailed route | no violation | 0 after 7 passes; sign-off's routing check finds 3 M7 spacing markers | runs/lane_closure.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +21.6 ps and +4.2 ps; top +1.2 ps and **-10.6 ps** (7 lane-to-spine endpoints at FF) | `signoff run`, runs/lane_closure.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.86%, top 0.47% at sign-off | `signoff run`, runs/lane_closure.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.6 ps, 549.3 ps, **156.3 ps** at SS (FF 0.5, 343.5, **115.5** ps) | `scripts/clock_tree_report.tcl`, runs/lane_closure.rst |
+| lane port register skew | 62.5 ps | **63.3 ps** at sign-off, one register (u_bankctl.select) | runs/lane_closure.rst |
+| hold buffers | under 10% of cell area | lane 3.65%, 4.30% over the top with four lanes | `scripts/cell_shares.py`, runs/lane_closure.rst |
+| flat timing at SS and FF with parasitics | no violation | setup **-24.7 ps** at SS (input to a clock gate); hold **-12.7 ps** at FF lane to spine, +13.8 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/lane_closure.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/lane_closure.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane FAIL** (25 pass; clocks, electrical open; slack and DRC passed under stale pending rows, now removed); **top FAIL** (24 pass; routing; drc, slack, clocks, levels open; electrical passed under a stale row, now removed) | signoff/pending, runs/lane_closure.rst |
 
 Using it
 --------
@@ -88,7 +89,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit f560d3a in 21 minutes (the top's global route ran beside it).
+clone at commit 317edd8 (beside the lane's detailed route).
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
