@@ -25,14 +25,14 @@ Views
 -----
 
 ``make handoff`` builds both levels to GDS through their own make targets (the
-lane's ``finish`` and ``views``, the top's ``finish``, which includes its ECO
-stage) and writes the views into ``build/handoff/vpu_lane/`` and
+lane's ``finish`` and ``views``, the top's ``finish``, both from their detailed
+route) and writes the views into ``build/handoff/vpu_lane/`` and
 ``build/handoff/vpu_top/``. The views are not committed.
 ``build/handoff/manifest.txt`` names the commit and lists each view with the
 SHA-256 of the final database that it was made from. Before it writes the
-manifest, ``flow/handoff_manifest.py`` checks that the lane's abstract and
-Liberty are the ones that the top's ECO stage read, and that the top's GDS holds
-the lane's GDS. It stops if either check fails.
+manifest, ``flow/handoff_manifest.py`` checks that the lane's views come from its final
+database, that the top was linked with the one lane abstract, and that the top's
+GDS holds the lane's GDS. It stops if either check fails.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +81,12 @@ The lane's abstract depends only on its outline and pins, which are final once
 placement has set the clock tap and the power landing sites. The placed, clocked
 and routed lane therefore give the same file, byte for byte (runs/top_prep.rst,
 on the 866-signal lane). The top is placed, clocked and routed against that file,
-and its ECO stage stops if the routed lane's abstract differs from the one the
-top was linked with, so the lane master inside a top built this way is the
-hand-off abstract itself. The top of runs/top_eco.rst was built before this
-change (see `Open items at hand-off`_).
+and the hand-off manifest (``flow/handoff_manifest.py``) stops if the top was
+linked with another abstract, so the lane master inside the top is the hand-off
+abstract itself. The top's tree and its global-route repair are timed against the
+globally routed lane's views, and sign-off against the routed lane's: the 12.5 ps
+between their fast clock-to-output on ``xs_data`` is what the top's hold still
+misses on lane-to-spine paths (runs/lane_closure.rst).
 
 The constraint files source ``/opt/signoff/sdc.tcl`` and give every port delay
 from the register nearest the mean clock arrival (``at_mean_arrival``), which
@@ -629,38 +631,23 @@ Open items at hand-off
 ----------------------
 
 These stand in signoff/pending. They are given here where they touch the chip.
+The figures are from the build of runs/lane_closure.rst (RTL 3f22104, flow of
+317edd8); figures elsewhere in this document that name earlier records were not
+measured again on it.
 
-* The lane of runs/first_signoff.rst stops after one router pass with 80,268
-  violations, and sign-off finds shorts, DRC violations and setup misses in it.
-  Views built from it describe a layout with shorts. The rebuilt lane (RTL
-  3f22104, runs/lane_rebuild.rst) routes without a violation and passes
-  sign-off's routing, LVS and setup checks. It still has 2 DRC markers at its
-  clock pin's M5 shape, hold -0.3 ps on one scan input, 53 pins over the slew
-  limit, 39 inputs without a buffer and one clock pin's slew, which a lane ECO
-  stage is to mend.
-* The top of runs/top_eco.rst misses setup by 2.8 ps at SS after its ECO stage,
-  keeps 10 pins over the slew limit and 5,671 router violations, and its LVS has
-  not finished within the machine's memory. Its DRC, sampled on the GDS before
-  the ECO stage, had 2,559 M6.W.2 markers on the M6 pads of the 14-row via
-  stacks. With six-row stacks the kit's deck finds none on four clips of the grid
-  alone, and a placement with a tie cell per tie load and slew repair on
-  ``test_mode`` and the lane inputs ends with no slew violator, but nothing after
-  placement has run with these changes (runs/top_prep.rst).
-* Flat timing with both levels' parasitics misses setup by 740.9 ps inside the
-  lanes at SS and hold by 3.4 ps from spine to lane at FF (runs/top_eco.rst,
-  earlier lane).
-* Insertion delay (619.5 ps) and flat skew (130.6 ps at SS) are over the limits
-  on the earlier lane (see `Clock`_).
-* The lane master inside the top of runs/top_eco.rst holds the placed lane's
-  abstract with the routed lane's obstructions added, so its boxes differ from
-  the routed lane's abstract on every layer. The ECO stage no longer adds
-  obstructions, and a rebuilt top links the one lane abstract of
-  ``flow/lane_abstract.py`` at every stage (see `Views`_). How the top's detailed
-  router meets that abstract's full-outline obstructions at the lanes' edges has
-  not been seen.
-* The top's IR estimate with the six-row stacks is above its 1.5% share on
-  placement, and sign-off has not run on it (see `Power`_).
-* Neither level has been signed off with the 847-signal lane at its new outline,
-  floorplan and grid. The top has been built around it only through global
-  route (runs/top_prep.rst). The release's views will come from that build,
-  so every figure here from the earlier databases must be confirmed on it.
+* Neither level is signed off. Both route without a violation by the router's
+  count; sign-off's routing check finds 3 M7 spacing markers between VSS and
+  signal wires at the top.
+* Lane: one net (net2914, 116 loads) over the slew limit at every corner (372.3
+  ps at SS against 320), and one port register, ``u_bankctl.select``, 0.8 ps over
+  the port register skew limit. Setup (+21.6 ps), hold (+4.2 ps), LVS and the
+  sampled DRC pass.
+* Top: hold -10.6 ps at FF on 7 lane-output-to-spine endpoints; one clock pin at
+  65.3 ps of slew against 60 at TT; 47 M8 and M9 feature-length markers in the
+  sampled DRC windows. Setup (+1.2 ps), LVS, IR drop (0.47%) and the macro check
+  pass.
+* Flat timing with both levels' parasitics: setup -24.7 ps at SS from the input
+  ``dma_rsp_ready`` to a clock gate's enable, hold -12.7 ps at FF from lane to
+  spine; spine to lane +13.8 ps at FF.
+* Flat skew 156.3 ps at SS and 115.5 ps at FF against 100 (see `Clock`_); tap
+  spread 0.6 ps and insertion 549.3 ps pass.
