@@ -20,15 +20,14 @@ OPENROAD_PY := openroad -python -threads $(THREADS) -exit
 
 ifeq ($(LEVEL),vpu_top)
 SYNTH_BLACKBOXES := vpu_lane
-# The top is linked and placed against views of the placed lane, and clocked and routed against
-# views of the globally routed lane, so that it can be built while the lane is routed in detail.
-# Sign-off and flat timing read the routed lane's views. The abstract is one file throughout.
+# The top is linked and placed against views of the placed lane, so that it is placed while the
+# lane is routed, and its tree and global-route repair wait for the routed lane's views and
+# latency. Sign-off and flat timing read the same views. The abstract is one file throughout.
 EARLY_B    := $(LANE_B)/early
-GROUTED_B  := $(LANE_B)/grouted
 LEVEL_LEFS := $(EARLY_B)/vpu_lane.lef
 PLACE_LIBS := $(addprefix $(EARLY_B)/vpu_lane_,slow.lib fast.lib typical.lib)
-LEVEL_LIBS := $(addprefix $(GROUTED_B)/vpu_lane_,slow.lib fast.lib typical.lib)
-LANE_LATENCY := $(GROUTED_B)/clock_latency.txt
+LEVEL_LIBS := $(addprefix $(LANE_B)/vpu_lane_,slow.lib fast.lib typical.lib)
+LANE_LATENCY := $(LANE_B)/clock_latency.txt
 else
 SYNTH_BLACKBOXES :=
 LEVEL_LEFS :=
@@ -285,34 +284,14 @@ $(EARLY_B)/vpu_lane.lef: $(EARLY_B)/views.hash
 
 $(PLACE_LIBS): $(EARLY_B)/vpu_lane.lef
 
-# Views of the globally routed lane, for the top's tree and routing: its clock and data wires as
-# the router laid them, so that the top's tree is balanced to a lane latency near the routed
-# one. The views of the clocked lane, on placement estimates, put the lane's outputs later than
-# the routed lane's, and a top balanced to them missed hold by 29.1 ps at FF on the routed views
-# (make signoff at 93de91f).
-$(GROUTED_B)/views.hash: $(LANE_B)/5_1_grt.odb FORCE
-	@mkdir -p $(GROUTED_B)
-	@$(STAMP) $@ $< $(LANE_B)/5_1_grt.guide flow/views.tcl flow/lane_abstract.py flow/run.tcl constraints/vpu_lane_func.sdc
-
-$(GROUTED_B)/vpu_lane.lef: $(GROUTED_B)/views.hash
-	for corner in slow fast typical; do \
-	  LEVEL=vpu_lane B=$(GROUTED_B) DB_IN=$(LANE_B)/5_1_grt.odb VIEW_CORNER=$$corner \
-	    STAGE=flow/views.tcl $(OPENROAD) -log $(GROUTED_B)/views_$$corner.log flow/run.tcl || exit 1; \
-	done
-	$(OPENROAD_PY) flow/lane_abstract.py $(LANE_B)/5_1_grt.odb $@
-
-$(GROUTED_B)/clock_latency.txt: $(GROUTED_B)/vpu_lane.lef ;
-
-$(LEVEL_LIBS): $(GROUTED_B)/vpu_lane.lef
+# The routed lane's mean register arrival at the slow corner, written with its views
+$(LANE_B)/clock_latency.txt: $(LANE_B)/vpu_lane.lef ;
 
 $(LANE_B)/3_place.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane place
 
 $(LANE_B)/6_final.odb: FORCE
 	$(MAKE) LEVEL=vpu_lane finish
-
-$(LANE_B)/5_1_grt.odb: FORCE
-	$(MAKE) LEVEL=vpu_lane $(LANE_B)/5_1_grt.odb
 
 $(LANE_B)/ir_VDD.csv: FORCE
 	$(MAKE) LEVEL=vpu_lane ir

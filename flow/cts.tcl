@@ -50,6 +50,9 @@ clock_tree_synthesis {*}$cts_args
 # Registers left on branch nets get a leaf net (flow/eco_rules.tcl), before hold repair sees them
 source flow/eco_rules.tcl
 move_branch_sinks cts
+if {$::env(LEVEL) eq "vpu_top"} {
+  split_wide_leaf_nets cts
+}
 
 # Leaf nets of the ungated tree: reached from the clock port through clock buffers only
 set ungated {}

@@ -140,7 +140,95 @@ proc move_branch_sinks {prefix {reach_um 15}} {
 # between the parasitics at hand and sign-off's extraction.
 proc repair_slew {margin} {
   set_max_transition 320 [current_design]
+  # The fanout limit of placement's repair (flow/place_detail.tcl)
+  set_max_fanout 48 [current_design]
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# WIDE LEAF NETS
+# A clock net that drives registers only can still span far: one at the top, a BUFx12 of the
+# tree of u_dma_if.u_queue.head_clk, drove 8 registers directly and its farthest clock pin read
+# 65.3 ps of slew at TT against 60 (runs/lane_closure.rst). Registers more than reach_um from the
+# net's driver are grouped by place, within cluster_um of each other, and each group gets a leaf
+# buffer of the driver's kind at its centre. Returns one line for each buffer added.
+proc split_wide_leaf_nets {prefix {reach_um 40} {cluster_um 25}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set cluster [expr {$cluster_um * $dbu}]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    if {[$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set only_registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        set only_registers 0
+        break
+      }
+      lassign [$iterm getAvgXY] found sx sy
+      if {abs($sx - $dx) + abs($sy - $dy) > $reach} {
+        lappend far [list $sx $sy $iterm]
+      }
+    }
+    if {!$only_registers || [llength $far] == 0} continue
+    # Greedy groups in order of x: a register joins the first group whose seed is within reach
+    set groups {}
+    foreach item [lsort -integer -index 0 $far] {
+      lassign $item sx sy iterm
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g 0] gx gy
+        if {abs($sx - $gx) + abs($sy - $gy) <= $cluster} {
+          lset groups $g end+1 $iterm
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $sx $sy] $iterm]
+      }
+    }
+    # The buffers are made in the database, since a pattern for get_pins would read the brackets
+    # of a bit's name as a set; cts.tcl legalizes them with its detailed placement.
+    set master [[$driver getInst] getMaster]
+    foreach group $groups {
+      set iterms [lrange $group 1 end]
+      set cx 0.0
+      set cy 0.0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found sx sy
+        set cx [expr {$cx + $sx}]
+        set cy [expr {$cy + $sy}]
+      }
+      set count [llength $iterms]
+      set index [llength $added]
+      set buffer [odb::dbInst_create $block $master clkbuf_leaf_${prefix}_wide_$index]
+      set output [odb::dbNet_create $block clknet_leaf_${prefix}_wide_$index]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {int($cx / $count)}] [expr {int($cy / $count)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lappend added "[$net getName]: $count registers more than $reach_um um from its driver on\
+        [$buffer getName]"
+    }
+  }
+  puts "$prefix: [llength $added] leaf buffers added on wide leaf nets"
+  foreach line $added {
+    puts "  $line"
+  }
+  return $added
 }

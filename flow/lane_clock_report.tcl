@@ -7,12 +7,21 @@ set_cmd_units -time ps
 # PARASITICS
 # The SDC picks the register nearest the mean as its ports' reference, so wires come first. They
 # are read again after the SDC, whose output loads a session times wrongly until then. Without a
-# SPEF the wires are estimated as the flow does, with clock nets on M5.
+# SPEF the wires are estimated as the flow does, with clock nets on M5, or taken from the global
+# route when GUIDES names its guides.
 proc read_wires {} {
   global parasitics
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics $::env(SPEF)
+  } elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
+    # The global router's wires, from the guides of the global route stage
+    if {![info exists ::guides_read]} {
+      read_guides $::env(GUIDES)
+      set ::guides_read 1
+    }
+    estimate_parasitics -global_routing
+    set parasitics "global route, $::env(GUIDES)"
   } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

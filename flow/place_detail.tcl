@@ -15,8 +15,12 @@ source flow/port_buffers.tcl
 # analysis is lifted for this repair alone. The lanes' timing views give their inputs no slew
 # limit, so the cells' 320 ps is set on the design, or the top's nets into the lanes (test_mode
 # to all four among them) are never repaired.
+# A fanout limit keeps each repair buffer's net short: without one, a BUFx10 here drove 116
+# loads, and 63 of them read 372.3 ps of slew at SS in sign-off against 320
+# (runs/lane_closure.rst), after the repair at global route had seen them within its margin.
 estimate_parasitics -placement
 set_max_transition 320 [current_design]
+set_max_fanout 48 [current_design]
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]

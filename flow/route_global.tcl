@@ -1,4 +1,12 @@
 source flow/load.tcl
+# The lane's clock nets are routed on M4 and M5, the layers that the tree was built against
+# (set_wire_rc -clock -layer M5). On M2 to M5 85% of the routed clock wire lay on M2 and M3, and
+# the registers' spread grew from the estimate's 71 ps to 109 ps at SS after routing
+# (runs/lane_closure.rst). At global route on the same tree: spread 75.4 to 63.4 ps, insertion
+# 285.3 to 265.7 ps, port band 58.9 to 60.1 ps, no overflow either way (runs/lane_clock_layers.rst).
+if {$::env(LEVEL) eq "vpu_lane"} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+}
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 
