@@ -83,10 +83,12 @@ and routed lane therefore give the same file, byte for byte (runs/top_prep.rst,
 on the 866-signal lane). The top is placed, clocked and routed against that file,
 and the hand-off manifest (``flow/handoff_manifest.py``) stops if the top was
 linked with another abstract, so the lane master inside the top is the hand-off
-abstract itself. The top's tree and its global-route repair are timed against the
-globally routed lane's views, and sign-off against the routed lane's: the 12.5 ps
-between their fast clock-to-output on ``xs_data`` is what the top's hold still
-misses on lane-to-spine paths (runs/lane_closure.rst).
+abstract itself. The top's tree, its global-route repair and its sign-off are timed
+against the routed lane's views, so the top's tree and repair wait for the lane's
+detailed route. With the globally routed lane's views in their place, the top's
+hold repair read a fast clock-to-output on ``xs_data`` 12.5 ps later than the
+routed lane's, and missed hold on lane-to-spine paths by 10.6 ps
+(runs/lane_closure.rst).
 
 The constraint files source ``/opt/signoff/sdc.tcl`` and give every port delay
 from the register nearest the mean clock arrival (``at_mean_arrival``), which

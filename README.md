@@ -109,11 +109,11 @@ reruns when the content of its inputs changes):
     make signoff                   # both levels to GDS, signoff run on each, the own scripts
     make handoff                   # the hand-off views of both levels under build/handoff
 
-The top is placed against timing views of the placed lane and clocked and routed
-against those of the globally routed lane, always with the one lane abstract that
-`flow/lane_abstract.py` writes from the lane's outline and pins; its tree brings
-the spine's registers to the tap arrival plus the globally routed lane's mean
-register latency. Port buffers into scan data pins, clock sinks on branch nets and
+The top is placed against timing views of the placed lane, so that it is placed
+while the lane routes, and clocked and routed against those of the routed lane,
+always with the one lane abstract that `flow/lane_abstract.py` writes from the
+lane's outline and pins; its tree brings the spine's registers to the tap arrival
+plus the routed lane's mean register latency. Port buffers into scan data pins, clock sinks on branch nets and
 slew are repaired before the detailed route (`flow/eco_rules.tcl`), so both levels
 finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
