@@ -109,8 +109,11 @@ foreach iterm $macro_clocks {
   $iterm connect $output
   incr index
 }
-global_connect
 puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own from the register tree"
+# Those buffers and the leaf buffers added above, where far from their net's driver, get a feed
+# of their own (flow/eco_rules.tcl)
+feed_far_clock_loads cts
+global_connect
 
 # CONSTRAINTS WITH THE BUILT TREE
 # Port budgets now count from the registers' mean clock arrival.

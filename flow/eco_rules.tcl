@@ -232,3 +232,85 @@ proc split_wide_leaf_nets {prefix {reach_um 40} {cluster_um 25}} {
   }
   return $added
 }
+
+# FAR LOADS ADDED TO THE TREE
+# The buffers that the flow hangs on the builder's tree after it is built (the SRAMs' clock
+# buffers, and the leaf buffers of move_branch_sinks and split_wide_leaf_nets) join a net of the
+# tree wherever their loads lie. In the lane two SRAM buffers and the leaf buffer of
+# u_bankctl.select joined clknet_3_3__leaf_clk_regs 46 and 84 um east of its driver, and with
+# them the routed net grew to 234 um and 20 loads: its own leaves came 69 to 107 ps after the
+# driver at SS, the registers' spread grew to 118.2 ps and u_bankctl.select sat 73.5 ps after the
+# mean (routed lane of runs/clock_feeds.rst). Here each such buffer farther than reach_um from
+# its net's driver moves, with those near it, to a feed buffer of the driver's kind beside the
+# driver, on the driver's own input net: it keeps its level in the tree, and the long wire goes
+# to a net of its own. Returns one line for each feed buffer.
+proc feed_far_clock_loads {prefix {reach_um 40} {cluster_um 30}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set cluster [expr {$cluster_um * $dbu}]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    if {[$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf_* [$driver_inst getName]]} continue
+    set parent [[$driver_inst findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set name [[$iterm getInst] getName]
+      if {![string match clk_macro_buf_* $name] && ![string match clkbuf_leaf_cts_* $name]} continue
+      lassign [$iterm getAvgXY] found sx sy
+      if {abs($sx - $dx) + abs($sy - $dy) > $reach} {
+        lappend far [list $sx $sy $iterm]
+      }
+    }
+    if {[llength $far] == 0} continue
+    set groups {}
+    foreach item [lsort -integer -index 0 $far] {
+      lassign $item sx sy iterm
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g 0] gx gy
+        if {abs($sx - $gx) + abs($sy - $gy) <= $cluster} {
+          lset groups $g end+1 $iterm
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $sx $sy] $iterm]
+      }
+    }
+    set master [$driver_inst getMaster]
+    lassign [$driver_inst getLocation] lx ly
+    foreach group $groups {
+      set iterms [lrange $group 1 end]
+      set index [llength $added]
+      set buffer [odb::dbInst_create $block $master clkbuf_feed_${prefix}_$index]
+      set output [odb::dbNet_create $block clknet_feed_${prefix}_$index]
+      $output setSigType CLOCK
+      $buffer setLocation $lx $ly
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $output
+      set names {}
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+        lappend names [[$iterm getInst] getName]
+      }
+      lappend added "[$net getName]: [join $names {, }] fed by [$buffer getName] from [$parent getName]"
+    }
+  }
+  puts "$prefix: [llength $added] feed buffers for far loads added to the tree"
+  foreach line $added {
+    puts "  $line"
+  }
+  return $added
+}
