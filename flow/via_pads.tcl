@@ -7,6 +7,10 @@
 # generated via whose pad has such a width gets half a minimum width more enclosure on both
 # sides of that layer, so that the pad is one minimum width wider (0.12 um, a width in M4's
 # width table). The pads lie over the SRAMs, whose abstracts block M1 to M4 to the router.
+# The rule stands on M4 to M7 only. M8 and M9 have another W.3 (a length-dependent minimum
+# width), and widening the top's 1.6 um M8-to-M9 pads to 1.64 um left a 39 nm jog at each strap's
+# end: 14 M8.L.1 and 33 M9.L.1 markers (make signoff at 93de91f, runs/lane_closure.rst), 263 and
+# 110 edges under 40 nm over the whole die in the routed top of runs/clock_feeds.rst.
 proc legal_via_pads {} {
   set block [ord::get_db_block]
   set changed 0
@@ -16,6 +20,7 @@ proc legal_via_pads {} {
     set edited 0
     foreach side {Bottom Top} {
       set layer [$params get${side}Layer]
+      if {[$layer getName] ni {M4 M5 M6 M7}} continue
       set width [$layer getWidth]
       set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
       foreach box [$via getBoxes] {
