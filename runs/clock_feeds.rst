@@ -1,0 +1,122 @@
+Clock feeds, a fanout limit, and the top timed against the routed lane
+=====================================================================
+
+A whole new build, from synthesis, on an empty ``build/`` (RTL 3f22104,
+unchanged), of the flow of commits dda31e0, 15e9d89 and 450157f. The open items
+of runs/lane_closure.rst were the lane's 116-load net and port register skew,
+and at the top hold from the lanes into the spine, one clock pin's slew, the M8
+and M9 feature-length markers, flat skew and flat timing.
+
+What changed in the flow
+------------------------
+
+* ``set_max_fanout 48`` before placement's repair (``flow/place_detail.tcl``)
+  and global route's (``repair_slew`` in ``flow/eco_rules.tcl``). The placement
+  repair found 74 fanout violations and put 91 buffers on them.
+* The lane's clock nets route on M4 and M5 (``flow/route_global.tcl``,
+  runs/lane_clock_layers.rst).
+* ``feed_far_clock_loads`` (``flow/eco_rules.tcl``, called by
+  ``flow/cts.tcl``): see below.
+* ``split_wide_leaf_nets`` at the top's tree: registers more than 40 um from
+  their leaf net's driver get a leaf buffer of their own. It added 2 (one for
+  ``u_dma_if.u_queue.head_data[139]``, whose pin had 65.3 ps of slew at TT).
+* The top's tree and global-route repair read the routed lane's views and mean
+  latency (``Makefile``), so they wait for the lane's detailed route.
+* Via pads are widened on M4 to M7 only (``flow/via_pads.tcl``); see the top's
+  DRC below.
+
+Lane
+----
+
+Runs, on 15 cores::
+
+    make LEVEL=vpu_lane THREADS=8 place                         # 14 min, beside the top's synthesis
+    make LEVEL=vpu_lane THREADS=8 build/flow/vpu_lane/5_1_grt.odb
+    make LEVEL=vpu_lane THREADS=12 route
+
+The first routed lane, with clocks on M4 and M5 but without feed buffers,
+routed to 0 violations in 9 passes. Its sign-off run (``signoff run``, main
+build, not recorded) passed electrical, the fanout limit having split the old
+116-load net, and slack (+8.3 ps, hold +2.3 ps), and failed the port register
+skew: ``u_bankctl.select`` at 329.3 ps against the mean of 255.8 ps at SS (73.5
+ps against 62.5; 67.3 at TT, 63.7 at FF). ``flow/lane_clock_report.tcl`` on the
+finish stage's SPEF read a spread of 118.2 ps (214.1 to 332.3 ps).
+
+The cause was one net of the ungated tree, ``clknet_3_3__leaf_clk_regs``: 233.8 um
+of wire and 20 loads, 55.7 fF and 64.7 ps of slew at SS at its driver
+(``clkbuf_3_3__f_clk_regs`` at (7.6, 51.3) um). Seventeen loads were the
+builder's own leaf buffers; the flow had added three after the tree: two SRAM
+clock buffers at (53.9, 71.5) um, 66 um away, and the leaf buffer that
+``move_branch_sinks`` gave ``u_bankctl.select`` at (82.5, 60.1) um, 84 um away.
+The leaf buffers at the far end of that net switched 69 to 107 ps after its
+driver.
+
+``feed_far_clock_loads`` moves each buffer that the flow adds (SRAM clock
+buffers, new leaf buffers) and lies more than 40 um from its net's driver to a
+feed buffer of the driver's kind, placed beside the driver and fed from the
+driver's own input net: the load keeps its level in the tree and the long wire
+is a net of its own. In the lane it added 3 feed buffers (SRAM buffers 0 and 1,
+2 and 3, and the leaf of ``u_bankctl.select``, all from
+``clknet_2_1_0_clk_regs``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - lane clock, SS (``flow/lane_clock_report.tcl``)
+     - tree stage, estimate
+     - global route, router's wires
+     - routed, finish SPEF
+   * - without feed buffers: spread; port band, worst
+     - 71.4; 57.0, 33.7 ps
+     - 63.4; 60.1, 35.5 ps
+     - **118.2**; 93.5, **73.5** ps
+   * - with feed buffers
+     - 67.0; 42.0, 23.2 ps
+     - 61.7; 59.4, 34.4 ps
+     - 80.0; 56.2, 37.9 ps
+   * - insertion, with feed buffers
+     - 312.1 ps
+     - 265.3 ps
+     - 311.4 ps
+
+The lane with feed buffers routed to 0 violations in 8 passes (27 min, 16.9 GB
+peak at 12 threads). Its views give a mean register latency of 255.7 ps at SS.
+Its sign-off run, recorded (``make signoff-lane SIGNOFF_ARGS=--record`` in a
+clean clone of 450157f with this ``build/``), gave **SIGNOFF PASS vpu_lane**: 28
+checks passed, setup +8.5 ps, hold +2.6 ps, DRC on 36 of 180 windows, LVS,
+electrical and clocks. runs/signoff.csv holds its figures.
+
+Top
+---
+
+The top was placed against the placed lane's views while the lane routed, then::
+
+    make LEVEL=vpu_top THREADS=12 finish        # lane finish and views, top tree, global route, route, finish
+
+The tree stage brought the spine's registers to the tap arrival plus the routed
+lane's latency::
+
+    cts: tap arrival 247.7 ps, lane latency 255.7 ps, spine registers at 502.5 ps after 5 delay buffers
+
+and inserted 1,377 hold buffers. Global route had no overflow (M3 49.6%, M7
+6.6%); its repair put 136 buffers on 68 nets for slew, repaired 684 setup
+endpoints and inserted 600 hold buffers, ending at +19.1 ps setup and +4.4 ps
+hold. The detailed route reached 0 violations in 6 passes (39 min, 29.8 GB peak,
+12 threads).
+
+TOP_SIGNOFF_PLACEHOLDER
+
+DRC: M8 and M9 feature length
+-----------------------------
+
+The 47 M8.L.1 and M9.L.1 markers of the last build lay at the straps' ends. The
+finish stage's ``legal_via_pads`` had widened every generated via whose pad was an
+even multiple of its layer's minimum width, the M8-to-M9 stacks among them: their
+1.6 um pads became 1.64 um, 20 nm wider than the strap on each side, and at the
+stack next to each strap's end the strap's side ran only 39 nm from the end (y =
+4.600 to 4.639 um on the M9 straps at the south edge) before the wider pad began. The deck's even-width rule (W.3) stands on M4 to M7
+only; on M8 and M9 W.3 is a length-dependent minimum width. Edges under 40 nm,
+counted with KLayout on the merged layers of the whole die: 263 on M8 and 110 on
+M9 in the routed top's GDS; none in a GDS streamed from the power grid stage's
+DEF; none in a GDS of the routed top with the widening held to M4 to M7.
