@@ -633,23 +633,21 @@ Open items at hand-off
 ----------------------
 
 These stand in signoff/pending. They are given here where they touch the chip.
-The figures are from the build of runs/lane_closure.rst (RTL 3f22104, flow of
-317edd8); figures elsewhere in this document that name earlier records were not
+The figures are from the build of runs/clock_feeds.rst (RTL 3f22104, flow of
+971c094); figures elsewhere in this document that name earlier records were not
 measured again on it.
 
-* Neither level is signed off. Both route without a violation by the router's
-  count; sign-off's routing check finds 3 M7 spacing markers between VSS and
-  signal wires at the top.
-* Lane: one net (net2914, 116 loads) over the slew limit at every corner (372.3
-  ps at SS against 320), and one port register, ``u_bankctl.select``, 0.8 ps over
-  the port register skew limit. Setup (+21.6 ps), hold (+4.2 ps), LVS and the
-  sampled DRC pass.
-* Top: hold -10.6 ps at FF on 7 lane-output-to-spine endpoints; one clock pin at
-  65.3 ps of slew against 60 at TT; 47 M8 and M9 feature-length markers in the
-  sampled DRC windows. Setup (+1.2 ps), LVS, IR drop (0.47%) and the macro check
+* The lane is signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane``
+  (setup +8.5 ps, hold +2.6 ps, recorded in runs/signoff.csv).
+* The top is not. Hold -10.5 ps at FF on 26 lane-output-to-spine endpoints
+  (``xs_data`` into ``u_xlane.source_q``, behind the spine's gated
+  ``u_xlane.source_clk`` subtree) and -3.0 ps at TT on 2; setup -0.3 ps at SS on
+  one spine path. Clocks, LVS, IR drop (0.47%), electrical and the macro check
   pass.
-* Flat timing with both levels' parasitics: setup -24.7 ps at SS from the input
-  ``dma_rsp_ready`` to a clock gate's enable, hold -12.7 ps at FF from lane to
-  spine; spine to lane +13.8 ps at FF.
-* Flat skew 156.3 ps at SS and 115.5 ps at FF against 100 (see `Clock`_); tap
-  spread 0.6 ps and insertion 549.3 ps pass.
+* The top routes without a violation by the router's count; sign-off's routing
+  check finds 5 M7 spacing markers between VDD and signal wires.
+* Flat timing with both levels' parasitics: setup -0.3 ps at SS (the same spine
+  path), hold -11.7 ps at FF from lane to spine; spine to lane +37.7 ps at FF.
+* Flat skew 162.6 ps at SS against 100, from the spine's own registers (422.8 to
+  585.4 ps); 96.3 ps at FF passes (see `Clock`_). Tap spread 0.7 ps and insertion
+  585.4 ps pass.

@@ -105,7 +105,71 @@ endpoints and inserted 600 hold buffers, ending at +19.1 ps setup and +4.4 ps
 hold. The detailed route reached 0 violations in 6 passes (39 min, 29.8 GB peak,
 12 threads).
 
-TOP_SIGNOFF_PLACEHOLDER
+Sign-off of the top (``signoff run signoff/vpu_top.toml -j 10`` in the main
+checkout, before the via pad fix below) passed 26 checks: clocks (the pin of
+65.3 ps is gone), electrical, LVS, IR drop (0.47%), levels (the lane's PASS),
+crossings, equivalence and the rest. Open:
+
+* slack: hold -10.5 ps at FF on 26 of 20,179 endpoints and -3.0 ps at TT on 2,
+  all from lane outputs into the spine (worst ``u_lane1/xs_data[21]`` to
+  ``u_xlane.source_q[85]``); setup -0.3 ps at SS on one spine path
+  (``u_seq.g_pipe[3].u_pipe.ex_beat_q[1]`` to ``u_seq.g_pipe[1].u_pipe.cur_i_q[59]``).
+  The global-route repair had ended at +4.4 ps hold and +19.1 ps setup on the
+  router's wires and the same lane views. On the worst path the lane launches
+  from its tap at 106.3 ps at FF (clock-to-output 184.4 ps), while
+  ``source_q[85]`` is clocked at 319.6 ps, behind the gated ``u_xlane.source_clk``
+  subtree; extraction took about 15 ps of hold from these paths.
+* routing: 5 M7 spacing markers between VDD and signal wires (the last build had
+  3 with VSS), which the router's own count (0) does not show.
+* drc: the 14 M8.L.1 and 33 M9.L.1 markers again, on the sampled windows; their
+  cause and fix follow below. No other judged rule had a marker.
+
+The own scripts (``make signoff-own`` in the main checkout on this build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS
+     - FF
+   * - tap spread, insertion, flat skew
+     - 0.7, 585.4, **162.6** ps
+     - 0.7, 342.4, 96.3 ps
+   * - registers: spine; lane from its tap
+     - 422.8 to 585.4; 229.0 to 311.4 ps
+     - 246.1 to 342.4; 131.2 to 195.9 ps
+   * - flat setup
+     - **-0.3** ps, the spine path that sign-off misses
+     - +281.2 ps
+   * - flat hold, lane to spine
+     - +2.2 ps
+     - **-11.7** ps, ``u_lane1`` ``xs_data[21]`` to ``u_xlane.source_q[85]``
+   * - flat hold, spine to lane
+     - +113.3 ps
+     - +37.7 ps
+   * - SLVT and hold-buffer shares, lane / over the top
+     - 16.49% and 4.09% / 14.14% and 3.52%, pass
+     -
+
+The flat setup miss at the clock gate of the last build (-24.7 ps from
+``dma_rsp_ready``) is gone: the spine is now balanced to the routed lane's
+latency, so the flat mean arrival that the port budgets count from matches the
+top's. Flat skew now comes from the spine's own registers, which spread over
+162.6 ps at SS around the target of 502.5 ps; the lanes' registers lie within
+82.4 ps. Which spine branches are late was not traced in this build.
+
+What would close the rest
+-------------------------
+
+* Hold into ``u_xlane.source_q``: an ECO hold repair on the routed top, whose
+  route step has not converged with this OpenROAD (runs/lane_eco.rst), or a
+  larger hold margin at the top's global route for the lane-to-spine endpoints,
+  which costs a new detailed route (39 min).
+* Flat skew: trace the spine's early and late branches (the gated subtrees and
+  the builder's balance of them) and balance them to the lanes' band.
+* M7 spacing: find why the router accepts what sign-off's routing check marks
+  next to the grid's M7 pads.
 
 DRC: M8 and M9 feature length
 -----------------------------

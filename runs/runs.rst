@@ -373,6 +373,33 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 47 (sampled windows), 3 routing markers
      - 8,500 um2 cells, 82.6%; 586 hold buffers at global route
+   * - lane, clocks on M4-M5, fanout limit (runs/clock_feeds.rst)
+     - 3f22104
+     - GDS, sign-off run
+     - +8.3
+     - 0
+     - +2.3
+     - 0 at 0.30
+     - 0 (sampled windows)
+     - port register skew 73.5 ps at SS, one register; 91 fanout buffers at placement
+   * - lane, feed buffers in the tree (flow 450157f)
+     - 3f22104
+     - GDS, sign-off run recorded, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +2.6
+     - 0 at 0.30
+     - 0 (sampled windows)
+     - 5,205 um2 cells; 8 router passes, 27 min
+   * - top against the routed lane (flow 971c094)
+     - 3f22104
+     - GDS, sign-off run
+     - -0.3
+     - -0.0003
+     - -10.5
+     - 0
+     - 47 (sampled windows) before the via pad fix; 5 routing markers
+     - 8,566 um2 cells; 1,377 hold buffers at the tree, 600 at global route; 6 router passes
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -422,3 +449,8 @@ Records:
 * `lane_closure.rst <lane_closure.rst>`_: both levels rebuilt with sign-off's
   rules applied before the detailed route and the top balanced to the globally
   routed lane, their sign-off runs and own checks, and what would close the rest.
+* `lane_clock_layers.rst <lane_clock_layers.rst>`_: the lane's clock nets on M4
+  and M5 against M2 to M5, judged at global route.
+* `clock_feeds.rst <clock_feeds.rst>`_: the clock net that the flow's own buffers
+  stretched, the feed buffers that fixed it, the lane's SIGNOFF PASS, the top
+  timed against the routed lane, and the via pads behind the M8 and M9 markers.

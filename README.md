@@ -26,19 +26,20 @@ again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um. In the last build (flow of commit 317edd8, on an
-empty build folder, runs/lane_closure.rst) the rules that sign-off holds are applied
-before the detailed route, and both levels route without a violation (lane 8
-passes, top 7). **The design is not signed off.** The lane's sign-off run passes
-slack (+21.6 ps, hold +4.2 ps), DRC, LVS and routing, and leaves open one 116-load
-net over the slew limit and one port register 0.8 ps over its skew limit. The
-top's passes setup (+1.2 ps), LVS, IR drop and electrical, and leaves open hold
--10.6 ps at FF on 7 lane-to-spine endpoints, one clock pin's slew, 3 M7 spacing
-markers, 47 M8 and M9 feature-length markers, and, in the own scripts, flat skew
-and flat timing. Every open item stands in signoff/pending with its figure and
-cause. The sign-off runs of that build were not run with `--record`, so
-runs/signoff.csv still holds the figures recorded by `make signoff` at commit
-93de91f.
+netlist, is 110.592 x 144.72 um. In the last build (flow of commit 971c094, on an
+empty build folder, runs/clock_feeds.rst) the top's tree and repair are timed
+against the routed lane, the clock buffers that the flow adds to a tree get feeds
+of their own, and repair has a fanout limit. Both levels route without a violation
+(lane 8 passes, top 6). **The lane is signed off: `signoff run` gives SIGNOFF PASS
+for `vpu_lane`** (setup +8.5 ps, hold +2.6 ps). **The design is not signed off**:
+the top's run passes 26 checks, clocks, LVS, IR drop and electrical among them,
+and leaves open hold -10.5 ps at FF on 26 lane-to-spine endpoints, setup -0.3 ps
+on one spine path, and 5 M7 spacing markers between the grid and signal wires;
+in the own scripts flat skew at SS (162.6 ps, from the spine's own registers) and
+flat timing miss. Every open item stands in signoff/pending with its figure and
+cause. runs/signoff.csv holds the figures of the recorded sign-off runs of this
+build (`make signoff-lane` and `make signoff-top` with `--record`, in a clean clone
+of 971c094).
 
 Targets and results
 -------------------
@@ -46,7 +47,7 @@ Targets and results
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
 sign-off timing. Routed and sign-off figures are from the build of
-runs/lane_closure.rst (RTL 3f22104, flow of 317edd8).
+runs/clock_feeds.rst (RTL 3f22104, flow of 971c094).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -59,24 +60,24 @@ runs/lane_closure.rst (RTL 3f22104, flow of 317edd8).
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 (the survivor changes only X0 right after reset, which the interface leaves undefined) | `signoff run --only mutants`, CI at 405b775 |
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
-| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/lane_closure.rst |
-| SLVT share of cells | at most 28% | lane 14.15%, 16.47% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/lane_closure.rst |
+| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/clock_feeds.rst |
+| SLVT share of cells | at most 28% | lane 16.49%, 14.14% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/clock_feeds.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
 | channel between partitions | at most 10 um | 6.48 um | top floorplan, 3f22104 |
-| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.1%, 365,533 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/lane_closure.rst |
-| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +24.9 ps after the stage's repair | runs/lane_closure.rst |
-| lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/lane_closure.rst |
-| top detailed route | no violation | 0 after 7 passes; sign-off's routing check finds 3 M7 spacing markers | runs/lane_closure.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +21.6 ps and +4.2 ps; top +1.2 ps and **-10.6 ps** (7 lane-to-spine endpoints at FF) | `signoff run`, runs/lane_closure.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.86%, top 0.47% at sign-off | `signoff run`, runs/lane_closure.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.6 ps, 549.3 ps, **156.3 ps** at SS (FF 0.5, 343.5, **115.5** ps) | `scripts/clock_tree_report.tcl`, runs/lane_closure.rst |
-| lane port register skew | 62.5 ps | **63.3 ps** at sign-off, one register (u_bankctl.select) | runs/lane_closure.rst |
-| hold buffers | under 10% of cell area | lane 3.65%, 4.30% over the top with four lanes | `scripts/cell_shares.py`, runs/lane_closure.rst |
-| flat timing at SS and FF with parasitics | no violation | setup **-24.7 ps** at SS (input to a clock gate); hold **-12.7 ps** at FF lane to spine, +13.8 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/lane_closure.rst |
-| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/lane_closure.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane FAIL** (25 pass; clocks, electrical open; slack and DRC passed under stale pending rows, now removed); **top FAIL** (24 pass; routing; drc, slack, clocks, levels open; electrical passed under a stale row, now removed) | signoff/pending, runs/lane_closure.rst |
+| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6% (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/clock_feeds.rst |
+| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/clock_feeds.rst |
+| lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/clock_feeds.rst |
+| top detailed route | no violation | 0 after 6 passes; sign-off's routing check finds **5 M7 spacing markers** | runs/clock_feeds.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top **-0.3 ps** (one spine path at SS) and **-10.5 ps** (26 lane-to-spine endpoints at FF) | `signoff run`, runs/clock_feeds.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/clock_feeds.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.7 ps, 585.4 ps, **162.6 ps** at SS (FF 0.7, 342.4, 96.3 ps) | `scripts/clock_tree_report.tcl`, runs/clock_feeds.rst |
+| lane port register skew | 62.5 ps | passes at sign-off (on the finish SPEF at SS the worst is 37.9 ps, band 56.2 ps) | `signoff run`, runs/clock_feeds.rst |
+| hold buffers | under 10% of cell area | lane 4.09%, 3.52% over the top with four lanes | `scripts/cell_shares.py`, runs/clock_feeds.rst |
+| flat timing at SS and FF with parasitics | no violation | setup **-0.3 ps** at SS (the spine path that sign-off misses); hold **-11.7 ps** at FF lane to spine, +37.7 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/clock_feeds.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/clock_feeds.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top FAIL** (26 pass; slack and routing open) | runs/signoff.csv, signoff/pending, runs/clock_feeds.rst |
 
 Using it
 --------
