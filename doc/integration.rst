@@ -642,10 +642,9 @@ measured again on it.
 * The top is not. Hold -10.5 ps at FF on 26 lane-output-to-spine endpoints
   (``xs_data`` into ``u_xlane.source_q``, behind the spine's gated
   ``u_xlane.source_clk`` subtree) and -3.0 ps at TT on 2; setup -0.3 ps at SS on
-  one spine path. Clocks, LVS, IR drop (0.47%), electrical and the macro check
-  pass.
-* The top routes without a violation by the router's count; sign-off's routing
-  check finds 5 M7 spacing markers between VDD and signal wires.
+  one spine path. Every other sign-off check passes, clocks, DRC, routing,
+  LVS, IR drop (0.47%) and electrical among them.
+* The top routes without a violation; sign-off's routing and DRC checks pass.
 * Flat timing with both levels' parasitics: setup -0.3 ps at SS (the same spine
   path), hold -11.7 ps at FF from lane to spine; spine to lane +37.7 ps at FF.
 * Flat skew 162.6 ps at SS against 100, from the spine's own registers (422.8 to

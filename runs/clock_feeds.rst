@@ -165,11 +165,11 @@ What would close the rest
 * Hold into ``u_xlane.source_q``: an ECO hold repair on the routed top, whose
   route step has not converged with this OpenROAD (runs/lane_eco.rst), or a
   larger hold margin at the top's global route for the lane-to-spine endpoints,
-  which costs a new detailed route (39 min).
+  which costs a new detailed route (39 min). A trial of a 20 ps margin at global
+  route, beside the sign-off runs, was stopped in its first setup repair for
+  time and gave no figure.
 * Flat skew: trace the spine's early and late branches (the gated subtrees and
   the builder's balance of them) and balance them to the lanes' band.
-* M7 spacing: find why the router accepts what sign-off's routing check marks
-  next to the grid's M7 pads.
 
 DRC: M8 and M9 feature length
 -----------------------------
@@ -184,3 +184,22 @@ only; on M8 and M9 W.3 is a length-dependent minimum width. Edges under 40 nm,
 counted with KLayout on the merged layers of the whole die: 263 on M8 and 110 on
 M9 in the routed top's GDS; none in a GDS streamed from the power grid stage's
 DEF; none in a GDS of the routed top with the widening held to M4 to M7.
+
+The top finished again with the fix (``make LEVEL=vpu_top finish``; the lane's
+finish ran again too and gave the same database and views). Its recorded
+sign-off run (``make signoff-top SIGNOFF_ARGS=--record`` in a clean clone of
+971c094, ``build/`` linked) then passed DRC on its 186 sampled windows and also
+the routing check: the 5 M7 spacing markers were gone. The via definitions were
+the only change between the two layouts (the finish stage had widened the M8 pads
+of the M7-to-M8 stacks too); how the M7 markers followed from them was not
+traced. Only slack stayed open. With the routing row taken out of signoff/pending, the top's and
+then the lane's runs were recorded again in a clean clone of 85e8af3:
+``SIGNOFF OPEN vpu_top``, 28 checks passed and slack open under its pending row
+(the same figures: hold -10.5 ps at FF, setup -0.3 ps at SS), and ``SIGNOFF PASS
+vpu_lane`` again. runs/signoff.csv holds these two runs' figures, and
+runs/excerpts holds their verdict lines.
+
+``make handoff THREADS=4`` in the same clean clone, after the sign-off runs,
+built the hand-off views of both levels from these databases (22 views in
+``build/handoff/manifest.txt``). ``.ci/run`` passed in a clean clone of 85e8af3
+in 14 minutes.

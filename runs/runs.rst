@@ -398,7 +398,7 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - -0.0003
      - -10.5
      - 0
-     - 47 (sampled windows) before the via pad fix; 5 routing markers
+     - 47 (sampled) and 5 routing markers before the via pad fix; 0 and 0 after
      - 8,566 um2 cells; 1,377 hold buffers at the tree, 600 at global route; 6 router passes
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for

@@ -32,14 +32,14 @@ against the routed lane, the clock buffers that the flow adds to a tree get feed
 of their own, and repair has a fanout limit. Both levels route without a violation
 (lane 8 passes, top 6). **The lane is signed off: `signoff run` gives SIGNOFF PASS
 for `vpu_lane`** (setup +8.5 ps, hold +2.6 ps). **The design is not signed off**:
-the top's run passes 26 checks, clocks, LVS, IR drop and electrical among them,
-and leaves open hold -10.5 ps at FF on 26 lane-to-spine endpoints, setup -0.3 ps
-on one spine path, and 5 M7 spacing markers between the grid and signal wires;
-in the own scripts flat skew at SS (162.6 ps, from the spine's own registers) and
+the top's run passes every check but slack (clocks, DRC, routing, LVS, IR drop and
+electrical among them): hold -10.5 ps at FF on 26 lane-to-spine endpoints and
+setup -0.3 ps on one spine path stay open.
+In the own scripts flat skew at SS (162.6 ps, from the spine's own registers) and
 flat timing miss. Every open item stands in signoff/pending with its figure and
 cause. runs/signoff.csv holds the figures of the recorded sign-off runs of this
-build (`make signoff-lane` and `make signoff-top` with `--record`, in a clean clone
-of 971c094).
+build (`make signoff-top` and `make signoff-lane` with `--record`, in a clean clone
+of 85e8af3, whose flow is that of 971c094).
 
 Targets and results
 -------------------
@@ -69,7 +69,7 @@ runs/clock_feeds.rst (RTL 3f22104, flow of 971c094).
 | lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6% (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/clock_feeds.rst |
 | lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/clock_feeds.rst |
 | lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/clock_feeds.rst |
-| top detailed route | no violation | 0 after 6 passes; sign-off's routing check finds **5 M7 spacing markers** | runs/clock_feeds.rst |
+| top detailed route | no violation | 0 after 6 passes; sign-off's routing and DRC checks pass | runs/clock_feeds.rst |
 | setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top **-0.3 ps** (one spine path at SS) and **-10.5 ps** (26 lane-to-spine endpoints at FF) | `signoff run`, runs/clock_feeds.rst |
 | static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/clock_feeds.rst |
 | H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.7 ps, 585.4 ps, **162.6 ps** at SS (FF 0.7, 342.4, 96.3 ps) | `scripts/clock_tree_report.tcl`, runs/clock_feeds.rst |
@@ -77,7 +77,7 @@ runs/clock_feeds.rst (RTL 3f22104, flow of 971c094).
 | hold buffers | under 10% of cell area | lane 4.09%, 3.52% over the top with four lanes | `scripts/cell_shares.py`, runs/clock_feeds.rst |
 | flat timing at SS and FF with parasitics | no violation | setup **-0.3 ps** at SS (the spine path that sign-off misses); hold **-11.7 ps** at FF lane to spine, +37.7 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/clock_feeds.rst |
 | scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/clock_feeds.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top FAIL** (26 pass; slack and routing open) | runs/signoff.csv, signoff/pending, runs/clock_feeds.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top FAIL** (slack open, every other check passes) | runs/signoff.csv, signoff/pending, runs/clock_feeds.rst |
 
 Using it
 --------
@@ -90,7 +90,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit 317edd8 (beside the lane's detailed route).
+clone at commit 85e8af3 in 14 minutes, beside the top's sign-off run.
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
