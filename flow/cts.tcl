@@ -142,22 +142,129 @@ if {$::env(LEVEL) eq "vpu_lane"} {
 } else {
   # SPINE LATENCY
   # Lane port budgets count from the lane registers' mean clock arrival, so the spine's registers
-  # must be clocked at the tap arrival plus that latency. Buffers are added in front of the
-  # spine's tree, one at a time, until its mean arrival reaches the target.
-  # The lane's mean register latency as its globally routed views give it (flow/views.tcl)
+  # must be clocked at the tap arrival plus that latency. The tree builder does not balance the
+  # gated branches against the free one (each gate's tree is built on its own, below a leaf of
+  # the gates' tree): on the routed top of runs/clock_feeds.rst the spine's registers spread from
+  # 422.8 to 585.4 ps at SS by group, the gates of u_cp_if at 425 to 458 ps, the free registers
+  # at 474 ps on average and those of u_xlane's two gates at 522 and 542 ps, so that flat skew
+  # read 162.6 ps and the lanes' outputs missed hold into u_xlane.source_q. Here each group (the
+  # registers behind one clock gate, and the free registers) is brought to the target on its own:
+  # buffers in front of the whole spine tree until its latest group reaches the target, then
+  # buffers in front of each earlier group's gate, or of the free tree's roots, one a round.
+  # The lane's mean register latency as its routed views give it (flow/views.tcl)
   set handle [open $::env(LANE_LATENCY)]
   set lane_latency [string trim [read $handle]]
   close $handle
   set tap_arrival [get_property [get_pins u_lane0/clk] arrival_max_rise]
   set target [expr {$tap_arrival + $lane_latency}]
   set spine_buffer [$block findInst clk_spine_buf]
+  # The spine tree's root net: the delay buffers go in front of it, so it stays the root
+  set spine_net [[$spine_buffer findITerm Y] getNet]
   set location [$spine_buffer getLocation]
   set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-  set spine_arrival [mean_register_arrival]
+
+  # The group of a register's clock net: the nearest clock gate above it, or "free" when only
+  # buffers lie between it and the spine's root, or "none" when it is not on the spine's tree.
+  proc clock_group {net root_name cache_name} {
+    upvar $cache_name cache
+    set path {}
+    while {1} {
+      set name [$net getName]
+      if {[dict exists $cache $name]} {
+        set key [dict get $cache $name]
+        break
+      }
+      lappend path $name
+      if {$name eq $root_name} {
+        set key free
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set key none
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set above [clock_group [[$inst findITerm CLK] getNet] $root_name cache]
+        set key [expr {$above eq "none" ? "none" : [$inst getName]}]
+        break
+      }
+      set input [$inst findITerm A]
+      if {![string match BUF* $master] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        set key none
+        break
+      }
+      set net [$input getNet]
+    }
+    foreach name $path {
+      dict set cache $name $key
+    }
+    return $key
+  }
+
+  # Mean, count, earliest and latest late arrival of each group's registers
+  proc spine_groups {root_net} {
+    set cache [dict create]
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set key [clock_group [$iterm getNet] [$root_net getName] cache]
+      if {$key eq "none"} continue
+      dict lappend arrivals $key [get_property $pin arrival_max_rise]
+    }
+    set groups [dict create]
+    dict for {key values} $arrivals {
+      dict set groups $key [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    return $groups
+  }
+
+  proc report_spine_groups {groups} {
+    foreach item [lsort -real -index {1 0} [dict values [dict map {key info} $groups {list $key $info}]]] {
+      lassign $item key info
+      lassign $info mean count low high
+      puts [format "  %-48s %5d registers, mean %.1f ps (%.1f to %.1f)" $key $count $mean $low $high]
+    }
+  }
+
+  # One delay buffer between the pins and the net that feeds them all, placed near the first pin
+  proc delay_in_front {pins name master offset} {
+    set block [ord::get_db_block]
+    set feed [[lindex $pins 0] getNet]
+    set link [odb::dbNet_create $block ${name}_net]
+    $link setSigType CLOCK
+    set delay [odb::dbInst_create $block $master $name]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    $delay setLocation $x [expr {$y + (($offset % 8) + 1) * 270}]
+    $delay setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $link
+    }
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $link
+  }
+
+  proc latest_mean {groups} {
+    set latest -1e9
+    dict for {key info} $groups {
+      set latest [expr {max($latest, [lindex $info 0])}]
+    }
+    return $latest
+  }
+
+  set groups [spine_groups $spine_net]
+  puts [format "cts: spine groups before balancing (target %.1f ps)" $target]
+  report_spine_groups $groups
+
+  # Buffers in front of the whole spine tree until its latest group reaches the target
   set added 0
-  while {$spine_arrival < $target - 10.0 && $added < 40} {
+  while {[latest_mean $groups] < $target - 10.0 && $added < 40} {
     set output [$spine_buffer findITerm Y]
-    set spine_net [$output getNet]
     set link [odb::dbNet_create $block clk_spine_delay_$added]
     $link setSigType CLOCK
     $output disconnect
@@ -170,10 +277,70 @@ if {$::env(LEVEL) eq "vpu_lane"} {
     set spine_buffer $delay
     incr added
     estimate_parasitics -placement
-    set spine_arrival [mean_register_arrival]
+    set groups [spine_groups $spine_net]
   }
-  puts [format "cts: tap arrival %.1f ps, lane latency %.1f ps, spine registers at %.1f ps after %d delay buffers" \
-    $tap_arrival $lane_latency $spine_arrival $added]
+
+  # The free registers' entry: the loads of the root net whose subtrees hold no clock gate
+  proc subtree_has_gate {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [subtree_has_gate $load]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set free_entries {}
+  foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal] && ![subtree_has_gate $iterm]} {
+      lappend free_entries $iterm
+    }
+  }
+
+  # Then one buffer a round in front of each group that is still early
+  set group_delays [dict create]
+  for {set round 0} {$round < 16} {incr round} {
+    set early {}
+    dict for {key info} $groups {
+      if {[lindex $info 0] < $target - 10.0} {
+        lappend early $key
+      }
+    }
+    if {[llength $early] == 0} break
+    foreach key $early {
+      if {$key eq "free"} {
+        if {[llength $free_entries] == 0} continue
+        set pins $free_entries
+      } else {
+        set pins [list [[$block findInst $key] findITerm CLK]]
+      }
+      set index [tcl::mathop::+ {*}[dict values $group_delays] 0]
+      delay_in_front $pins clk_group_delay_buf_$index $delay_master $index
+      dict incr group_delays $key
+    }
+    estimate_parasitics -placement
+    set groups [spine_groups $spine_net]
+  }
+  puts [format "cts: tap arrival %.1f ps, lane latency %.1f ps, %d delay buffers in front of the spine tree" \
+    $tap_arrival $lane_latency $added]
+  dict for {key count} $group_delays {
+    puts "cts: $count delay buffers in front of $key"
+  }
+  puts [format "cts: spine groups after balancing (target %.1f ps)" $target]
+  report_spine_groups $groups
+  set spine_arrival [mean_register_arrival]
+  puts [format "cts: spine registers at %.1f ps on average" $spine_arrival]
 }
 
 # REPAIR

@@ -152,7 +152,11 @@ proc repair_slew {margin} {
 # tree of u_dma_if.u_queue.head_clk, drove 8 registers directly and its farthest clock pin read
 # 65.3 ps of slew at TT against 60 (runs/lane_closure.rst). Registers more than reach_um from the
 # net's driver are grouped by place, within cluster_um of each other, and each group gets a leaf
-# buffer of the driver's kind at its centre. Returns one line for each buffer added.
+# buffer of the driver's kind at its centre, fed from the driver's own input net, so that its
+# registers keep their level in the tree: fed from the driver's output, one such group of
+# u_dma_if.u_queue.head_clk came 60 ps after the rest of its gate's registers at SS (585.4 against
+# 521.6 to 525.8 ps on the routed top of runs/clock_feeds.rst). Returns one line for each buffer
+# added.
 proc split_wide_leaf_nets {prefix {reach_um 40} {cluster_um 25}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -200,6 +204,10 @@ proc split_wide_leaf_nets {prefix {reach_um 40} {cluster_um 25}} {
     # The buffers are made in the database, since a pattern for get_pins would read the brackets
     # of a bit's name as a set; cts.tcl legalizes them with its detailed placement.
     set master [[$driver getInst] getMaster]
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      set feed $net
+    }
     foreach group $groups {
       set iterms [lrange $group 1 end]
       set cx 0.0
@@ -216,14 +224,14 @@ proc split_wide_leaf_nets {prefix {reach_um 40} {cluster_um 25}} {
       $output setSigType CLOCK
       $buffer setLocation [expr {int($cx / $count)}] [expr {int($cy / $count)}]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $output
       foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $output
       }
       lappend added "[$net getName]: $count registers more than $reach_um um from its driver on\
-        [$buffer getName]"
+        [$buffer getName], fed from [$feed getName]"
     }
   }
   puts "$prefix: [llength $added] leaf buffers added on wide leaf nets"

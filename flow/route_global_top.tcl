@@ -22,16 +22,18 @@ report_worst_slack -min -digits 1
 # The margins stand for the difference between the router's estimate and extraction: the lane
 # gained 20 to 45 ps of setup from global to detailed route, and its hold moved by a few ps.
 # The routed top missed setup by 1.9 ps on one endpoint at a margin of 10 (make signoff at
-# 93de91f), so the setup margin is now 20; the hold margin 8, as in the lane. Port buffers into
+# 93de91f), so the setup margin went to 20; the routed top of runs/clock_feeds.rst then missed
+# by 0.3 ps at SS on one spine path after +19.1 ps here, so it is 25 in both setup repairs. The
+# hold margin is 8, as in the lane. Port buffers into
 # scan data pins and slew as in the lane (flow/route_global.tcl): the routed top had 54 pins over
 # the slew limit at SS.
 source flow/eco_rules.tcl
 global_route -start_incremental
 buffer_scan_data_inputs grt
 repair_slew 15
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 8
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
 
