@@ -135,8 +135,11 @@ proc mean_register_arrival {} {
 }
 
 if {$::env(LEVEL) eq "vpu_lane"} {
-  # The top balances its spine to this figure
-  set handle [open $::env(B)/clock_latency.txt w]
+  # The lane's mean register latency on placement's estimate, for the record: the top balances
+  # its spine to the routed lane's figure, which its views write to clock_latency.txt
+  # (flow/views.tcl). Written here under that name, it stood in for the routed figure whenever
+  # the tree was built again and the routed lane was not (280.0 against 255.7 ps).
+  set handle [open $::env(B)/clock_latency_cts.txt w]
   puts $handle [format "%.1f" [mean_register_arrival]]
   close $handle
 } else {
