@@ -424,11 +424,23 @@ signoff-own:
 	OUT=$(OWN_OUT)/scan_top scripts/scan_shift_sim.sh vpu_top $(TOP_B)/6_final.v $(LANE_B)/6_final.v > $(OWN_OUT)/scan_top.log 2>&1 \
 	  || { echo "scan_shift_sim top failed"; failed=1; }; \
 	scripts/sim_fourstate.sh > $(OWN_OUT)/fourstate.log 2>&1 || { echo "sim_fourstate failed"; failed=1; }; \
+	grep -h "FIGURE\|PASS\|FAIL" $(OWN_OUT)/*.log; \
+	exit $$failed
+
+# The platform's deck over the whole die (scripts/drc_full.py), apart from `make signoff`: it has
+# not finished on the lane, and the top was not reached. On the lane the deck, unchanged and
+# hierarchical, held at its latch-up rule ACTIVE.LUP.1 (every device sized by 30 um and merged)
+# for over 75 minutes, and a tiled flat run of it took 188 s on one of its 300 or so statements.
+# Sign-off's drc runs the same deck on its own draw of 10 um windows.
+.PHONY: drc-full
+drc-full:
+	@mkdir -p $(OWN_OUT)
+	@failed=0; \
 	for level in vpu_lane vpu_top; do \
 	  $(PYTHON) scripts/drc_full.py build/flow/$$level/6_final.gds $(OWN_OUT)/drc_$$level > $(OWN_OUT)/drc_full_$$level.log 2>&1 \
 	    || { echo "drc_full $$level failed"; failed=1; }; \
 	done; \
-	grep -h "FIGURE\|PASS\|FAIL" $(OWN_OUT)/*.log; \
+	grep -h "FIGURE\|PASS\|FAIL" $(OWN_OUT)/drc_full_*.log; \
 	exit $$failed
 
 include flow/handoff.mk
