@@ -1160,9 +1160,23 @@ the placed lane), and each stub is 70 um, so every tap is about 275 um of wire
 from the pin. Buffers stand only in the spine and in the channels, since the top
 places no cells over a lane, and each stub is driven from the end of its bar.
 
-The tree builder then builds the spine's tree from its branch, balanced to the
-lanes' latency, and each lane's tree from its tap. The lanes' SRAM clock pins
-hang on the register tree (see `Lane tree and port registers`_).
+The tree builder then builds the spine's tree from its branch, and each lane's
+tree from its tap. The lanes' SRAM clock pins hang on the register tree (see
+`Lane tree and port registers`_).
+
+The spine's registers must be clocked at the tap arrival plus the routed lane's
+mean register latency, since the lanes' port budgets count from that mean. The
+tree builder builds each clock gate's tree on its own and does not balance the
+gated branches against the free one, so the flow balances them by group
+(``flow/cts.tcl``): the registers behind one clock gate form a group, and those
+with only buffers between them and the spine's root form the free group. Delay
+buffers go in front of the spine's root until its latest group is within 10 ps
+of the target, then in front of each earlier group's gate (or of the free
+tree's roots), one a round, until every group's mean is within 10 ps of it.
+Balanced as a whole, the spine's registers had spread over 162.6 ps at SS on the
+routed top (runs/clock_feeds.rst); balanced by group they lie within 480.2 to
+514.1 ps at the tree stage, against a target of 503.4 ps
+(runs/spine_balance.rst).
 
 Clock budget
 ~~~~~~~~~~~~

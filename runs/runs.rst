@@ -454,3 +454,6 @@ Records:
 * `clock_feeds.rst <clock_feeds.rst>`_: the clock net that the flow's own buffers
   stretched, the feed buffers that fixed it, the lane's SIGNOFF PASS, the top
   timed against the routed lane, and the via pads behind the M8 and M9 markers.
+* `spine_balance.rst <spine_balance.rst>`_: the spine's clock balanced by clock
+  gate group, the whole build again on an empty ``build/``, its sign-off runs
+  and own checks.
