@@ -12,13 +12,13 @@ views are built by ``make handoff`` from the release commit, see the README. The
 block is **not signed off**. Every open item stands in signoff/pending with its
 figure, and those that touch integration are listed at the end.
 
-The lane has changed since the last routed build of both levels. It now has 847
-partition signals, an outline of 110.592 x 144.720 um, a new floorplan, power grid
-and pin order, and one abstract for every stage of the top. The top has not been
-rebuilt with this lane. The routed figures in this note come from
-runs/first_signoff.rst (lane) and runs/top_eco.rst (top), both with the earlier
-866-signal lane of 112.320 x 144.720 um, whose detailed route did not converge and
-whose top did not finish LVS. Each such figure is marked where it appears.
+The lane has 847 partition signals, an outline of 110.592 x 144.720 um, and one
+abstract for every stage of the top. Both levels were last built with it from an
+empty ``build/`` in runs/spine_balance.rst (RTL 3f22104); the clock table and the
+open items below give that build's figures. Figures that name
+runs/first_signoff.rst or runs/top_eco.rst come from the earlier 866-signal lane
+of 112.320 x 144.720 um and the top built with it, and were not measured again;
+each is marked where it appears.
 
 
 Views
@@ -389,48 +389,42 @@ tree builder's own tree. On placement estimates of the lane at 3f22104 its 717
 port registers lie in a band of 43.1 ps at SS, the worst 23.2 ps from the mean
 (runs/lane_clock.rst).
 
-Every figure in the next table is from the routed 866-signal lane and the top
-built with it.
+Every figure in the next table is from the routed build of
+runs/spine_balance.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 40 20 20
 
    * - figure
      - SS
      - FF
-     - run
    * - ``clk`` pin to the lane taps
-     - 208.1 to 209.3 ps
-     - 127.8 to 128.7 ps
-     - runs/first_signoff.rst, before the ECO stage
+     - 202.3 to 202.7 ps
+     - 123.1 to 123.4 ps
    * - spread of the four taps
-     - 1.9 ps
-     - 1.6 ps
-     - runs/top_eco.rst
+     - 0.4 ps
+     - 0.3 ps
    * - lane tap to the lane's registers
-     - 285.8 to 414.5 ps
-     - 164.3 to 263.6 ps
-     - runs/first_signoff.rst
+     - 229.0 to 311.4 ps
+     - 131.2 to 195.9 ps
+   * - ``clk`` pin to the spine's registers
+     - 453.9 to 499.0 ps
+     - 267.1 to 295.2 ps
    * - insertion delay, ``clk`` pin to the last register
-     - 619.5 ps
-     - 389.2 ps
-     - runs/top_eco.rst
+     - 514.1 ps
+     - 319.3 ps
    * - skew over every ``clk`` register, flat
-     - 130.6 ps
-     - 107.5 ps
-     - runs/top_eco.rst
+     - 82.7 ps
+     - 65.0 ps
 
 The specification's limits are 15 ps tap spread, 600 ps insertion delay and
-100 ps flat skew. Insertion delay and skew are over them, set by the lane's
-register spread on its unfinished route. On that lane the routed spread was about
-twice the estimated one, because 85% of the lane's clock wire lay on M2 and M3
-while the flow estimates clock wire as M5 (runs/lane_clock.rst).
+100 ps flat skew; all three hold at both corners. The flat skew is the lanes'
+register spread, since the spine's registers lie within the lanes' band.
 
 The port budgets count from the mean clock arrival at the block's registers, not
-from the ``clk`` pin. The spine's registers see ``clk`` 498.2 to 579.0 ps after
-the pin at SS and 284.6 to 337.8 ps at FF (runs/first_signoff.rst, before the ECO
-stage, earlier lane), so the chip must either balance its neighbours' clock to
+from the ``clk`` pin. The spine's registers see ``clk`` 453.9 to 499.0 ps after
+the pin at SS and 267.1 to 295.2 ps at FF (runs/spine_balance.rst), so the chip must either balance its neighbours' clock to
 them or count the difference into the neighbours' budget.
 
 The tree script, ``flow/htree.py``, builds the H-tree on the placed top. It
@@ -633,20 +627,22 @@ Open items at hand-off
 ----------------------
 
 These stand in signoff/pending. They are given here where they touch the chip.
-The figures are from the build of runs/clock_feeds.rst (RTL 3f22104, flow of
-971c094); figures elsewhere in this document that name earlier records were not
+The figures are from the build of runs/spine_balance.rst (RTL 3f22104, flow of
+b8bc87e); figures elsewhere in this document that name earlier records were not
 measured again on it.
 
 * The lane is signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane``
   (setup +8.5 ps, hold +2.6 ps, recorded in runs/signoff.csv).
-* The top is not. Hold -10.5 ps at FF on 26 lane-output-to-spine endpoints
-  (``xs_data`` into ``u_xlane.source_q``, behind the spine's gated
-  ``u_xlane.source_clk`` subtree) and -3.0 ps at TT on 2; setup -0.3 ps at SS on
-  one spine path. Every other sign-off check passes, clocks, DRC, routing,
-  LVS, IR drop (0.47%) and electrical among them.
-* The top routes without a violation; sign-off's routing and DRC checks pass.
-* Flat timing with both levels' parasitics: setup -0.3 ps at SS (the same spine
-  path), hold -11.7 ps at FF from lane to spine; spine to lane +37.7 ps at FF.
-* Flat skew 162.6 ps at SS against 100, from the spine's own registers (422.8 to
-  585.4 ps); 96.3 ps at FF passes (see `Clock`_). Tap spread 0.7 ps and insertion
-  585.4 ps pass.
+* The top is not. Slack: hold -4.0 ps at FF on 8 lane-output-to-spine
+  endpoints (``xs_data`` into ``u_xlane.source_q``; TT passes) and setup
+  -2.9 ps at SS on 4 endpoints in ``u_mem.g_agu[0].u_agu.element_addr``.
+  Electrical: slew at SS of 363.6 ps and 329.5 ps against 320 on two pins of the
+  spine. The other 27 sign-off checks pass, clocks, DRC on its sampled windows,
+  routing, LVS and IR drop (0.48%) among them.
+* The top routes without a violation; sign-off's routing check passes.
+* Flat timing with both levels' parasitics: setup -2.9 ps at SS (the same spine
+  path), hold -5.7 ps at FF from lane to spine; spine to lane +27.5 ps at FF.
+* The clock tree holds the specification's limits at SS and FF (see `Clock`_):
+  tap spread 0.4 ps, insertion 514.1 ps and flat skew 82.7 ps at SS.
+* DRC over every window of the GDS has not been run to an end on either level;
+  sign-off's drc checks a sample of windows (README).

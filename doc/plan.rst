@@ -1184,8 +1184,8 @@ Clock budget
 Insertion delay and flat skew are judged on late arrivals from the ``clk`` pin
 with extracted wires, at SS and at FF. We split them between the H-tree, the
 lane's tree and the spine's tree as below. The measured column is the routed top
-after its ECO stage, with the routed lane of runs/first_signoff.rst
-(``scripts/clock_tree_report.tcl`` on sign-off's SPEF, runs/top_eco.rst).
+of runs/spine_balance.rst with its routed lane (``scripts/clock_tree_report.tcl``
+on sign-off's SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -1196,43 +1196,46 @@ after its ECO stage, with the routed lane of runs/first_signoff.rst
      - measured, SS (FF)
    * - pin to lane taps (H-tree)
      - 210 ps
-     - 203.0 to 205.0 ps (124.1 to 125.7 ps)
+     - 202.3 to 202.7 ps (123.1 to 123.4 ps)
    * - spread of the four tap arrivals
      - 5 ps
-     - 1.9 ps (1.6 ps)
+     - 0.4 ps (0.3 ps)
    * - lane tap to its latest register
      - 360 ps
-     - 414.5 ps (263.6 ps)
+     - 311.4 ps (195.9 ps)
    * - spread of the lane's registers
      - 70 ps, centred on their mean
-     - 128.7 ps (99.3 ps)
+     - 82.4 ps (64.7 ps)
    * - spine registers
      - tap plus the lane's mean, within 35 ps
-     - 494.1 to 571.4 ps (281.7 to 333.0 ps)
+     - 453.9 to 499.0 ps (267.1 to 295.2 ps)
    * - insertion delay, pin to the last register
      - 570 ps (limit 600 ps)
-     - 619.5 ps (389.2 ps)
+     - 514.1 ps (319.3 ps)
    * - skew over all ``clk`` registers, flat
      - 80 ps (limit 100 ps)
-     - 130.6 ps (107.5 ps)
+     - 82.7 ps (65.0 ps)
 
 * Insertion is the H-tree plus the lane's latest register, 210 + 360 = 570 ps,
   which leaves 30 ps for extraction and route detours.
 * The lane's registers are kept within 35 ps of their mean and the spine's within
   35 ps of the same latency, so with the taps within 5 ps the flat skew is at
   most 75 ps, 25 ps under the limit.
-* FF gets the same figures. Its latencies are about 0.6 of SS, but the lane's
-  spread only fell from 128.7 to 99.3 ps, because it comes from wire.
+* FF gets the same figures. Its latencies are about 0.6 of SS.
 
-The routed lane's tree misses both of its rows, and with them insertion and flat
-skew. On placement estimates the lane's tree on the RTL and floorplan of 286b4ea
-reads 230.1 to 291.2 ps at SS (61.1 ps of spread) and 314.3 ps late at the
-latest register, inside its rows (runs/lane_clock.rst). On the last
-routed lane the same kind of tree grew from 60 to 112 ps of spread: the flow
-estimates clock wire as M5 (19 ohm/um), but 85% of the routed clock wire lay on
-M2 and M3 (36 to 46 ohm/um), on the long upper nets of the ungated register
-tree. The lane holds its rows only once its clock nets are routed on M4 and M5,
-or its tree is built against the resistance that they get.
+On the routed build three rows are over their budget and inside the limits: the
+lane's registers spread over 82.4 ps at SS against 70; the spine's registers lie
+-4.3 to +40.8 ps from the tap arrival plus the routed lane's mean latency
+(202.5 + 255.7 ps) against 35; and the flat skew is 82.7 ps against 80 (limit
+100). The spine's registers lie within the lanes' band, so the flat skew is the
+lanes' spread (82.7 ps at SS, 65.0 ps at FF), and the insertion delay is the
+latest lane register (514.1 ps against 600). On
+placement estimates the lane's tree reads 230.1 to 291.2 ps at SS (61.1 ps of
+spread, runs/lane_clock.rst); routed, its clock nets on M4 and M5, it reads 229.0
+to 311.4 ps. In the build before the spine was balanced as a whole and its
+registers spread from 422.8 to 585.4 ps, which set the flat skew at 162.6 ps
+(runs/clock_feeds.rst); balanced by clock gate group they spread over 45.1 ps
+(runs/spine_balance.rst).
 
 Lane tree and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -400,6 +400,24 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 47 (sampled) and 5 routing markers before the via pad fix; 0 and 0 after
      - 8,566 um2 cells; 1,377 hold buffers at the tree, 600 at global route; 6 router passes
+   * - lane again on an empty build (flow b8bc87e, runs/spine_balance.rst)
+     - 3f22104
+     - GDS, sign-off run recorded, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +2.6
+     - 0 at 0.30
+     - 0 (sampled windows)
+     - 5,205 um2 cells; 8 router passes, 76 min; the same figures as the row above
+   * - top, spine balanced by clock gate group (flow b8bc87e)
+     - 3f22104
+     - GDS, sign-off run recorded
+     - -2.9
+     - -0.0063
+     - -4.0
+     - 0
+     - 0 (sampled windows), 0 routing markers
+     - 8,598 um2 cells; 1,773 hold buffers at the tree, 314 at global route; 8 router passes, 99 min; 2 slew pins over
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area

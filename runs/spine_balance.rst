@@ -133,3 +133,141 @@ Before repair, on the router's wires, -49.5 ps setup and -4.7 ps hold (last
 build -48.3 and -21.3 ps). Repair put 141 buffers on 70 nets for slew, repaired
 787 setup endpoints (104 cells resized, 6 buffers) and inserted 314 hold buffers (600 in the last build), and ended at
 +23.4 ps setup and +7.8 ps hold (last build +19.1 and +4.4 ps).
+
+Detailed route and finish
+-------------------------
+
+Both levels routed to 0 violations in 8 passes: the lane in 76 min (17.3 GB
+peak, 12 threads), the top in 99 min (29.6 GB peak, 12 threads). This machine
+routed about twice as slowly as the one of runs/clock_feeds.rst (lane 27 min,
+top 39 min there).
+
+The lane came out as in runs/clock_feeds.rst: the same detailed route passes,
+the same routed latency (255.7 ps) and, in its recorded sign-off run, the same
+18 figures in runs/signoff.csv.
+
+The spine's clock, routed
+-------------------------
+
+``scripts/clock_tree_report.tcl`` on sign-off's SPEF (``make signoff-own`` in a
+clean clone of b8bc87e, this ``build/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS (build before)
+     - FF (build before)
+   * - tap arrivals, spread
+     - 202.3 to 202.7 ps, 0.4 ps (198.7 to 199.4, 0.7)
+     - 123.1 to 123.4 ps, 0.3 ps (120.8 to 121.6, 0.7)
+   * - spine registers
+     - 453.9 to 499.0 ps (422.8 to 585.4)
+     - 267.1 to 295.2 ps (246.1 to 342.4)
+   * - lane registers from the tap
+     - 229.0 to 311.4 ps (the same)
+     - 131.2 to 195.9 ps (the same)
+   * - insertion delay
+     - 514.1 ps (585.4)
+     - 319.3 ps (342.4)
+   * - flat skew
+     - **82.7 ps** (162.6), limit 100
+     - 65.0 ps (96.3), limit 100
+
+The spine's registers now spread over 45.1 ps at SS (162.6 before). They came
+out about 25 ps earlier than at the tree stage (453.9 to 499.0 against 480.2 to
+514.1 ps), as did the taps (202.5 against 247.7 ps estimated), so the spine stays
+inside the lanes' band (431.3 to 514.1 ps from the ``clk`` pin), and the latest
+lane register sets both the insertion delay and the top of the flat skew.
+
+Sign-off
+--------
+
+Recorded runs in a clean clone of b8bc87e with this ``build/`` linked
+(``make signoff-lane SIGNOFF_ARGS=--record SIGNOFF_THREADS=3``, beside the top's
+tree and route; ``make signoff-top SIGNOFF_ARGS=--record SIGNOFF_THREADS=10``),
+excerpts in runs/excerpts/lane_signoff.txt and runs/excerpts/top_signoff.txt.
+
+* Lane: **SIGNOFF PASS vpu_lane**, 28 checks, setup +8.5 ps, hold +2.6 ps, IR
+  drop 0.85%, DRC on its sampled windows; its 18 figures in runs/signoff.csv are
+  those of the run of runs/clock_feeds.rst.
+* Top: **SIGNOFF FAIL vpu_top**: 27 checks pass (clocks, DRC on its sampled
+  windows, LVS, routing, IR drop 0.48%, crossings, equivalence, gate-level
+  simulation, mutants, levels and the rest, see the excerpt); electrical fails
+  and slack is open. The run took 54 minutes, 33 of them in DRC.
+
+  - slack: setup -2.9 ps at SS on 4 of 20,186 endpoints, all in
+    ``u_mem.g_agu[0].u_agu.element_addr`` (worst from ``buf_rd[0]`` to
+    ``element_addr[71]``); hold -4.0 ps at FF on 8 of 20,179 endpoints, all from
+    the lanes' ``xs_data`` outputs into ``u_xlane.source_q`` (worst
+    ``u_lane1/xs_data[2]`` to ``source_q[66]``); TT passes (hold +8.2 ps). On the
+    worst hold path the lane's tap sees ``clk`` at 108.0 ps and its pin changes
+    186.4 ps later; ``source_q[66]`` is clocked at 288.7 ps, 33 ps after the tap
+    plus the lane's mean register latency at FF (108.0 + 147.7 ps). Hold
+    uncertainty (10 ps) and hold time (6.1 ps) less the reconvergence credit
+    (6.3 ps) then leave 4.0 ps missing. The build before missed by 10.5 ps on 26
+    endpoints, with ``source_q`` clocked at 319.6 ps.
+  - electrical: slew at SS over 320 ps on 2 pins, ``place8311/A`` 363.6 ps (the
+    net ``u_seq.g_pipe[0].u_pipe.ex_valid``, an INVx3 driving 3 loads over an
+    81 x 133 um box) and ``_055408_/Y`` 329.5 ps (an INVx2 driving
+    ``ld_data1[122]`` over 140 um into a lane). The global-route repair, at a
+    15% slew margin on the router's wires, left both; extraction put them over.
+
+Own checks
+----------
+
+``make signoff-own SIGNOFF_THREADS=4`` in the same clean clone, started once the
+top's sign-off run had written its parasitics (excerpt in
+runs/excerpts/own_checks.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS
+     - FF
+   * - clock tree (table above)
+     - pass
+     - pass
+   * - flat setup
+     - **-2.9 ps**, the path that sign-off misses
+     - +279.4 ps
+   * - flat hold, lane to spine
+     - +15.0 ps
+     - **-5.7 ps**, ``u_lane1`` ``xs_data[2]`` to ``u_xlane.source_q[66]``
+   * - flat hold, spine to lane
+     - +93.4 ps
+     - +27.5 ps
+   * - SLVT and hold-buffer shares, lane / over the top
+     - 16.49% and 4.09% / 14.14% and 3.59%, pass
+     -
+   * - scan shift, lane and top netlists; four-state reset
+     - pass
+     -
+
+``make drc-full`` was not run. One 24 um window of the lane's GDS, clipped with
+KLayout and run through the platform's deck unchanged, took 7.4 minutes beside
+the top's detailed route (2,500 markers, most of them at the clip's edges), so
+every window of the top is out of a session's reach this way.
+
+What would close the rest
+-------------------------
+
+* Hold into ``u_xlane.source_q``: the tree stage aims the spine at its estimate
+  of the tap arrival plus the lane's latency (247.7 + 255.7 ps at SS). Routed,
+  the taps came 45 ps earlier than that estimate (202.5 ps), the spine's
+  registers only about 25 ps earlier, so the spine sits about 20 ps late against
+  the lanes (its registers 453.9 to 499.0 ps against 202.5 + 255.7 = 458.2 ps),
+  and the lane-to-spine hold paths lose that much. The H-tree runs on M6 and M7
+  while the tree stage estimates every clock wire as M5: giving the H-tree's
+  nets their own layers' resistance at the tree stage, or aiming the spine at the
+  routed tap arrival, would remove the offset. Either costs a new tree, global
+  and detailed route of the top (about two hours on this machine).
+* Setup in ``u_mem.g_agu[0].u_agu.element_addr``: the same address path that
+  the first freeze missed in ``g_agu[1]``; its logic depth from ``buf_rd`` is to
+  be read on the routed path before a change.
+* Slew: a larger margin in the global-route slew repair, or the scripted ECO
+  stage, whose route step has not converged on this OpenROAD
+  (runs/lane_eco.rst).

@@ -26,20 +26,19 @@ again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um. In the last build (flow of commit 971c094, on an
-empty build folder, runs/clock_feeds.rst) the top's tree and repair are timed
-against the routed lane, the clock buffers that the flow adds to a tree get feeds
-of their own, and repair has a fanout limit. Both levels route without a violation
-(lane 8 passes, top 6). **The lane is signed off: `signoff run` gives SIGNOFF PASS
-for `vpu_lane`** (setup +8.5 ps, hold +2.6 ps). **The design is not signed off**:
-the top's run passes every check but slack (clocks, DRC, routing, LVS, IR drop and
-electrical among them): hold -10.5 ps at FF on 26 lane-to-spine endpoints and
-setup -0.3 ps on one spine path stay open.
-In the own scripts flat skew at SS (162.6 ps, from the spine's own registers) and
-flat timing miss. Every open item stands in signoff/pending with its figure and
-cause. runs/signoff.csv holds the figures of the recorded sign-off runs of this
-build (`make signoff-top` and `make signoff-lane` with `--record`, in a clean clone
-of 85e8af3, whose flow is that of 971c094).
+netlist, is 110.592 x 144.72 um. In the last build (flow of commit b8bc87e, on an
+empty build folder, runs/spine_balance.rst) the top's tree brings each clock
+gate's registers and the free ones to the lane-derived target on their own, and
+both levels route without a violation. **The lane is signed off: `signoff run`
+gives SIGNOFF PASS for `vpu_lane`** (setup +8.5 ps, hold +2.6 ps). **The design
+is not signed off**: the top's run fails slack (setup -2.9 ps at SS on 4 spine
+endpoints, hold -4.0 ps at FF on 8 lane-to-spine endpoints) and electrical (2 pins
+over the slew limit at SS); its other checks pass. The clock tree now passes the
+own limits at both corners (flat skew 82.7 ps at SS, 162.6 ps in the build
+before); flat timing misses with the same paths. Every open item stands in
+signoff/pending with its figure and cause. runs/signoff.csv holds the figures of
+the recorded sign-off runs of this build (`make signoff-lane` and `make
+signoff-top` with `--record`, in a clean clone of b8bc87e).
 
 Targets and results
 -------------------
@@ -47,7 +46,7 @@ Targets and results
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
 sign-off timing. Routed and sign-off figures are from the build of
-runs/clock_feeds.rst (RTL 3f22104, flow of 971c094).
+runs/spine_balance.rst (RTL 3f22104, flow of b8bc87e).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -60,24 +59,26 @@ runs/clock_feeds.rst (RTL 3f22104, flow of 971c094).
 | mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 (the survivor changes only X0 right after reset, which the interface leaves undefined) | `signoff run --only mutants`, CI at 405b775 |
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
-| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/clock_feeds.rst |
-| SLVT share of cells | at most 28% | lane 16.49%, 14.14% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/clock_feeds.rst |
+| cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/spine_balance.rst |
+| SLVT share of cells | at most 28% | lane 16.49%, 14.14% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/spine_balance.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
 | channel between partitions | at most 10 um | 6.48 um | top floorplan, 3f22104 |
-| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6% (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/clock_feeds.rst |
-| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/clock_feeds.rst |
-| lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/clock_feeds.rst |
-| top detailed route | no violation | 0 after 6 passes; sign-off's routing and DRC checks pass | runs/clock_feeds.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top **-0.3 ps** (one spine path at SS) and **-10.5 ps** (26 lane-to-spine endpoints at FF) | `signoff run`, runs/clock_feeds.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/clock_feeds.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.7 ps, 585.4 ps, **162.6 ps** at SS (FF 0.7, 342.4, 96.3 ps) | `scripts/clock_tree_report.tcl`, runs/clock_feeds.rst |
-| lane port register skew | 62.5 ps | passes at sign-off (on the finish SPEF at SS the worst is 37.9 ps, band 56.2 ps) | `signoff run`, runs/clock_feeds.rst |
-| hold buffers | under 10% of cell area | lane 4.09%, 3.52% over the top with four lanes | `scripts/cell_shares.py`, runs/clock_feeds.rst |
-| flat timing at SS and FF with parasitics | no violation | setup **-0.3 ps** at SS (the spine path that sign-off misses); hold **-11.7 ps** at FF lane to spine, +37.7 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/clock_feeds.rst |
-| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/clock_feeds.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top FAIL** (slack open, every other check passes) | runs/signoff.csv, signoff/pending, runs/clock_feeds.rst |
+| lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6%, 367,861 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/spine_balance.rst |
+| lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/spine_balance.rst |
+| lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/spine_balance.rst |
+| top detailed route | no violation | 0 after 8 passes; sign-off's routing check passes | runs/spine_balance.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top **-2.9 ps** (4 spine endpoints at SS, `u_mem.g_agu[0]` element address) and **-4.0 ps** (8 lane-to-spine endpoints at FF) | `signoff run`, runs/spine_balance.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.48% at sign-off | `signoff run`, runs/spine_balance.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.4 ps, 514.1 ps, 82.7 ps at SS (FF 0.3, 319.3, 65.0 ps); 162.6 ps at SS in the build before | `scripts/clock_tree_report.tcl`, runs/spine_balance.rst |
+| lane port register skew | 62.5 ps | 42.1 ps at sign-off | `signoff run`, runs/spine_balance.rst |
+| hold buffers | under 10% of cell area | lane 4.09%, 3.59% over the top with four lanes | `scripts/cell_shares.py`, runs/spine_balance.rst |
+| flat timing at SS and FF with parasitics | no violation | setup **-2.9 ps** at SS (the spine path that sign-off misses); hold **-5.7 ps** at FF lane to spine, +27.5 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/spine_balance.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/spine_balance.rst |
+| slew at sign-off | at most 320 ps at SS | lane passes; top **363.6 ps** and 329.5 ps on 2 pins | `signoff run`, runs/spine_balance.rst |
+| DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/spine_balance.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top FAIL** (electrical fails, slack open, 27 checks pass) | runs/signoff.csv, signoff/pending, runs/spine_balance.rst |
 
 Using it
 --------
@@ -90,7 +91,7 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit 85e8af3 in 14 minutes, beside the top's sign-off run.
+clone at commit b8bc87e in 22 minutes, beside the top's detailed route.
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
@@ -108,6 +109,7 @@ reruns when the content of its inputs changes):
     make LEVEL=vpu_top route       # the top with the four lanes, H-tree included, repaired and routed
     make LEVEL=vpu_top finish      # database, DEF, netlist, SPEF and GDS of the top
     make signoff                   # both levels to GDS, signoff run on each, the own scripts
+    make drc-full                  # the platform's DRC deck over each whole GDS (not run to an end)
     make handoff                   # the hand-off views of both levels under build/handoff
 
 The top is placed against timing views of the placed lane, so that it is placed
@@ -120,6 +122,13 @@ finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
 OpenROAD (runs/lane_eco.rst). Sign-off reads the routed lane's views. `make signoff`
 takes hours and runs outside CI.
+
+Sign-off's drc runs the platform's deck on a sample of 10 um windows (36, or a
+fifth of the die). `make drc-full` (`scripts/drc_full.py`) runs the same deck
+over the whole GDS; it has not run to an end on either level: on the lane it held
+over 75 minutes at the deck's latch-up rule, and one 24 um window took 7.4
+minutes. DRC over every window is therefore not checked, and stands open in
+signoff/pending.
 
 Tools: the project needs the installed `signoff` command (its sign-off), OpenROAD,
 Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3, with the
