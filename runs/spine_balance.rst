@@ -271,3 +271,12 @@ What would close the rest
 * Slew: a larger margin in the global-route slew repair, or the scripted ECO
   stage, whose route step has not converged on this OpenROAD
   (runs/lane_eco.rst).
+
+Hand-off and CI
+---------------
+
+``make handoff THREADS=8`` in the clean clone at 1adb232, on this ``build/``,
+wrote the 22 views that ``build/handoff/manifest.txt`` lists (each corner's
+timing view in an OpenROAD session of its own). ``make ci`` through
+``.ci/run`` passed in a clean clone at 1adb232 in 17 minutes, with an empty
+``HOME``.

@@ -91,7 +91,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit b8bc87e in 22 minutes, beside the top's detailed route.
+clone at commit 1adb232 in 17 minutes (and at b8bc87e in 22, beside the top's
+detailed route).
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
