@@ -280,3 +280,17 @@ wrote the 22 views that ``build/handoff/manifest.txt`` lists (each corner's
 timing view in an OpenROAD session of its own). ``make ci`` through
 ``.ci/run`` passed in a clean clone at 1adb232 in 17 minutes, with an empty
 ``HOME``.
+
+ECO trial on the routed top
+---------------------------
+
+``make LEVEL=vpu_top THREADS=8 eco`` on this build, after the records above,
+as a trial (``FINISH_FROM`` unchanged, so 6_final and the sign-off runs above
+are not affected). Its extraction read what sign-off read (setup -2.9 ps,
+hold -4.0 ps). The repair inserted 28 slew buffers, resized 21 cells for setup
+and inserted 95 hold buffers, and left 321 nets to route again, with the wires of
+61,618 others kept. The route step (``flow/eco_route.tcl``) ran its pin access
+and one optimization pass, then reported ``checkConnectivity break`` on 10,220
+nets and stopped with a segmentation fault after 38 minutes (32.8 GB). This is
+the failure of the lane's trial (runs/lane_eco.rst), on the top: the ECO stage
+still has no working route step with this OpenROAD, so it mends nothing here.
