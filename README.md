@@ -121,7 +121,8 @@ plus the routed lane's mean register latency. Port buffers into scan data pins, 
 slew are repaired before the detailed route (`flow/eco_rules.tcl`), so both levels
 finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
-OpenROAD (runs/lane_eco.rst). Sign-off reads the routed lane's views. `make signoff`
+OpenROAD (runs/lane_eco.rst; on the top it broke 10,220 nets and crashed,
+runs/spine_balance.rst). Sign-off reads the routed lane's views. `make signoff`
 takes hours and runs outside CI.
 
 Sign-off's drc runs the platform's deck on a sample of 10 um windows (36, or a
