@@ -250,6 +250,21 @@ $(B)/6_final.gds: $(B)/finish.hash
 
 $(B)/6_final.odb $(B)/6_final.spef $(B)/6_final.v: $(B)/6_final.gds ;
 
+# H-TREE DELAY, ESTIMATE AGAINST ROUTE (LEVEL=vpu_top)
+# The tree stage's estimate of the H-tree, the spine's root and registers beside the routed
+# figures (flow/htree_estimate.tcl, runs/tap_estimate.rst). HTREE_FROM names another build's
+# folder; HTREE_AS_CLOCK=1 types the H-tree's nets as clock nets before the estimate.
+HTREE_FROM ?= $(B)
+HTREE_AS_CLOCK ?= 0
+.PHONY: htree-estimate
+htree-estimate:
+	DB_IN=$(HTREE_FROM)/4_cts.odb HTREE_NETS=$(HTREE_FROM)/htree_nets.txt HTREE_AS_CLOCK=$(HTREE_AS_CLOCK) \
+	  STAGE=flow/htree_estimate.tcl \
+	  $(OPENROAD) -log $(HTREE_FROM)/htree_estimate_cts.log flow/run.tcl > /dev/null
+	DB_IN=$(HTREE_FROM)/6_final.odb SPEF=$(HTREE_FROM)/6_final.spef HTREE_NETS=$(HTREE_FROM)/htree_nets.txt \
+	  STAGE=flow/htree_estimate.tcl $(OPENROAD) -log $(HTREE_FROM)/htree_estimate_routed.log flow/run.tcl > /dev/null
+	grep -h "^htree_estimate: .*root " $(HTREE_FROM)/htree_estimate_cts.log $(HTREE_FROM)/htree_estimate_routed.log
+
 # LANE VIEWS FOR THE TOP
 # The timing views follow the lane's stage. The abstract does not: it is the lane's outline on
 # M1 to M5 with a window at each pin (flow/lane_abstract.py), the same file from placement to

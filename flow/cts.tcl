@@ -158,8 +158,25 @@ if {$::env(LEVEL) eq "vpu_lane"} {
   set handle [open $::env(LANE_LATENCY)]
   set lane_latency [string trim [read $handle]]
   close $handle
+  # The spine's root (the input of clk_spine_buf) and the taps hang from the same trunk, so the
+  # target is the root's arrival plus the H-tree's delay from the root to the taps plus the lane
+  # latency. That delay is estimated with the RC of the H-tree's own layers, M6 across and M7 up
+  # and down (flow/htree_guides.tcl), and the spine's tree, routed on M2 to M5 like the rest of
+  # the clock, with the clock wire's M5 RC. With every clock net on M5 the tree stage put the
+  # delay from the root to the taps at 120.1 ps at SS against 104.3 ps routed, and with M6 and M7
+  # at 114.4 ps; the spine's own tree from its root came to 383.4 ps against 381.2 ps routed
+  # (runs/tap_estimate.rst).
+  set_wire_rc -clock -layers {M6 M7}
+  estimate_parasitics -placement
   set tap_arrival [get_property [get_pins u_lane0/clk] arrival_max_rise]
-  set target [expr {$tap_arrival + $lane_latency}]
+  set tree_delay [expr {$tap_arrival - [get_property [get_pins clk_spine_buf/A] arrival_max_rise]}]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set root_arrival [get_property [get_pins clk_spine_buf/A] arrival_max_rise]
+  set target [expr {$root_arrival + $tree_delay + $lane_latency}]
+  puts [format "cts: spine root at %.1f ps, H-tree from the root to the taps %.1f ps on M6 and M7\
+    (taps at %.1f ps), lane latency %.1f ps, target %.1f ps" $root_arrival $tree_delay \
+    $tap_arrival $lane_latency $target]
   set spine_buffer [$block findInst clk_spine_buf]
   # The spine tree's root net: the delay buffers go in front of it, so it stays the root
   set spine_net [[$spine_buffer findITerm Y] getNet]
@@ -335,8 +352,7 @@ if {$::env(LEVEL) eq "vpu_lane"} {
     estimate_parasitics -placement
     set groups [spine_groups $spine_net]
   }
-  puts [format "cts: tap arrival %.1f ps, lane latency %.1f ps, %d delay buffers in front of the spine tree" \
-    $tap_arrival $lane_latency $added]
+  puts [format "cts: %d delay buffers in front of the spine tree" $added]
   dict for {key count} $group_delays {
     puts "cts: $count delay buffers in front of $key"
   }

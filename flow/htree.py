@@ -35,8 +35,14 @@ def buffer(name, cell, x, y, input_net, output_net):
     return inst
 
 
+# The tree's nets are clock nets: typed so, the parasitics estimate gives them the clock wire's RC
+# and not the signal wire's, whose resistance (0.0323 kohm/um) is 2.6 times that of M6 and M7,
+# where they are routed (flow/htree_guides.tcl). Left as signal nets, the tree stage put the taps
+# 45.2 ps later at SS than the routed top did (runs/tap_estimate.rst).
 def net(name):
-    return odb.dbNet_create(block, name)
+    created = odb.dbNet_create(block, name)
+    created.setSigType("CLOCK")
+    return created
 
 
 clock = block.findBTerm("clk").getNet()
