@@ -14,8 +14,9 @@ figure, and those that touch integration are listed at the end.
 
 The lane has 847 partition signals, an outline of 110.592 x 144.720 um, and one
 abstract for every stage of the top. Both levels were last built with it from an
-empty ``build/`` in runs/spine_balance.rst (RTL 3f22104); the clock table and the
-open items below give that build's figures. Figures that name
+empty ``build/`` in runs/spine_balance.rst (RTL 3f22104), and the top's tree,
+global route and detailed route again in runs/tap_estimate.rst (flow of 6027c3e);
+the clock table and the open items below give that build's figures. Figures that name
 runs/first_signoff.rst or runs/top_eco.rst come from the earlier 866-signal lane
 of 112.320 x 144.720 um and the top built with it, and were not measured again;
 each is marked where it appears.
@@ -390,7 +391,7 @@ port registers lie in a band of 43.1 ps at SS, the worst 23.2 ps from the mean
 (runs/lane_clock.rst).
 
 Every figure in the next table is from the routed build of
-runs/spine_balance.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
+runs/tap_estimate.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -400,22 +401,22 @@ runs/spine_balance.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
      - SS
      - FF
    * - ``clk`` pin to the lane taps
-     - 202.3 to 202.7 ps
-     - 123.1 to 123.4 ps
+     - 199.9 to 200.1 ps
+     - 121.5 to 121.7 ps
    * - spread of the four taps
-     - 0.4 ps
-     - 0.3 ps
+     - 0.2 ps
+     - 0.2 ps
    * - lane tap to the lane's registers
      - 229.0 to 311.4 ps
      - 131.2 to 195.9 ps
    * - ``clk`` pin to the spine's registers
-     - 453.9 to 499.0 ps
-     - 267.1 to 295.2 ps
+     - 436.1 to 481.5 ps
+     - 255.9 to 285.1 ps
    * - insertion delay, ``clk`` pin to the last register
-     - 514.1 ps
-     - 319.3 ps
+     - 511.5 ps
+     - 317.6 ps
    * - skew over every ``clk`` register, flat
-     - 82.7 ps
+     - 82.5 ps
      - 65.0 ps
 
 The specification's limits are 15 ps tap spread, 600 ps insertion delay and
@@ -423,8 +424,8 @@ The specification's limits are 15 ps tap spread, 600 ps insertion delay and
 register spread, since the spine's registers lie within the lanes' band.
 
 The port budgets count from the mean clock arrival at the block's registers, not
-from the ``clk`` pin. The spine's registers see ``clk`` 453.9 to 499.0 ps after
-the pin at SS and 267.1 to 295.2 ps at FF (runs/spine_balance.rst), so the chip must either balance its neighbours' clock to
+from the ``clk`` pin. The spine's registers see ``clk`` 436.1 to 481.5 ps after
+the pin at SS and 255.9 to 285.1 ps at FF (runs/tap_estimate.rst), so the chip must either balance its neighbours' clock to
 them or count the difference into the neighbours' budget.
 
 The tree script, ``flow/htree.py``, builds the H-tree on the placed top. It
@@ -627,22 +628,22 @@ Open items at hand-off
 ----------------------
 
 These stand in signoff/pending. They are given here where they touch the chip.
-The figures are from the build of runs/spine_balance.rst (RTL 3f22104, flow of
-b8bc87e); figures elsewhere in this document that name earlier records were not
+The figures are from the build of runs/tap_estimate.rst (RTL 3f22104, flow of
+6027c3e); figures elsewhere in this document that name earlier records were not
 measured again on it.
 
 * The lane is signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane``
   (setup +8.5 ps, hold +2.6 ps, recorded in runs/signoff.csv).
-* The top is not. Slack: hold -4.0 ps at FF on 8 lane-output-to-spine
-  endpoints (``xs_data`` into ``u_xlane.source_q``; TT passes) and setup
-  -2.9 ps at SS on 4 endpoints in ``u_mem.g_agu[0].u_agu.element_addr``.
-  Electrical: slew at SS of 363.6 ps and 329.5 ps against 320 on two pins of the
-  spine. The other 27 sign-off checks pass, clocks, DRC on its sampled windows,
-  routing, LVS and IR drop (0.48%) among them.
+* The top is not. Slack: hold -3.5 ps at FF on 7 lane-output-to-spine
+  endpoints (``xs_data`` into ``u_xlane.source_q``; TT passes); setup passes
+  (+11.6 ps at SS). Electrical: slew at SS of 338.4 ps and 325.7 ps against 320
+  on two spine drivers of the load bus into ``u_lane3``. The other 27 sign-off
+  checks pass, clocks, DRC on its sampled windows, routing, LVS and IR drop
+  (0.47%) among them.
 * The top routes without a violation; sign-off's routing check passes.
-* Flat timing with both levels' parasitics: setup -2.9 ps at SS (the same spine
-  path), hold -5.7 ps at FF from lane to spine; spine to lane +27.5 ps at FF.
+* Flat timing with both levels' parasitics: setup +10.5 ps at SS; hold -5.0 ps
+  at FF from lane to spine; spine to lane +21.1 ps at FF.
 * The clock tree holds the specification's limits at SS and FF (see `Clock`_):
-  tap spread 0.4 ps, insertion 514.1 ps and flat skew 82.7 ps at SS.
+  tap spread 0.2 ps, insertion 511.5 ps and flat skew 82.5 ps at SS.
 * DRC over every window of the GDS has not been run to an end on either level;
   sign-off's drc checks a sample of windows (README).
