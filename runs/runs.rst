@@ -418,6 +418,15 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 0 (sampled windows), 0 routing markers
      - 8,598 um2 cells; 1,773 hold buffers at the tree, 314 at global route; 8 router passes, 99 min; 2 slew pins over
+   * - top, spine aimed at its root plus the H-tree on M6/M7 (flow 6027c3e, runs/tap_estimate.rst)
+     - 3f22104
+     - GDS, sign-off run recorded
+     - +11.6
+     - 0
+     - -3.5
+     - 0
+     - 0 (sampled windows), 0 routing markers
+     - 8,641 um2 cells; 1,726 hold buffers at the tree, 337 at global route; 6 router passes, 101 min; 2 slew pins over
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -475,3 +484,6 @@ Records:
 * `spine_balance.rst <spine_balance.rst>`_: the spine's clock balanced by clock
   gate group, the whole build again on an empty ``build/``, its sign-off runs
   and own checks.
+* `tap_estimate.rst <tap_estimate.rst>`_: the tree stage's estimate of the
+  H-tree against the route, the spine aimed at its root plus the H-tree's
+  delay, the top rebuilt from its tree, its sign-off runs and own checks.
