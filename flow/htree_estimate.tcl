@@ -70,4 +70,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
   report_tree M6/M7 $tree_nets
+  # The RC per um that the routed H-tree extracted, which the tree stage uses (flow/cts.tcl)
+  set_wire_rc -clock -resistance 0.0133 -capacitance 0.113
+  estimate_parasitics -placement
+  report_tree extracted $tree_nets
 }

@@ -32,13 +32,87 @@ report_worst_slack -min -digits 1
 # and 329.5 ps against 320 at sign-off (runs/spine_balance.rst): place8311/A, whose net came to
 # 51.9 fF routed against 28.1 fF on the placement estimate, and _055408_/Y. So the margin is 30%,
 # and slew is repaired again after hold repair, whose buffers load nets that the first pass saw.
+#
+# Slew is repaired with M7's capacitance as extraction gives it on the top's buses. The layer
+# table's 0.147 fF/um lies below what the routed top of runs/tap_estimate.rst extracted on its
+# 267 signal nets routed over 80% on M7 (0.202 fF/um on average, 0.252 at the 90th percentile,
+# 0.276 at most): the load bus into u_lane3 runs there at the minimum pitch with a neighbour on
+# each side, and its two INVx2 drivers read 188.8 and 197.3 ps here and 338.4 and 325.7 ps at
+# sign-off. The 90th percentile stands for M7 in the slew repairs only; timing repair keeps the
+# table, so that the H-tree, whose isolated M7 wires extracted 0.113 fF/um, is not made later.
+# The lanes' outputs into the spine are repaired for hold with a larger margin (lane_output_hold).
 source flow/eco_rules.tcl
+set m7_table_cap 1.47030E-01
+set m7_resistance 1.25311E-02
+proc slew_on_extracted_m7 {} {
+  set_layer_rc -layer M7 -resistance $::m7_resistance -capacitance 0.252
+  estimate_parasitics -global_routing
+  repair_slew 30
+  set_layer_rc -layer M7 -resistance $::m7_resistance -capacitance $::m7_table_cap
+  estimate_parasitics -global_routing
+}
+
+# LANE OUTPUTS INTO THE SPINE
+# The router's wires put the H-tree late: on the top of runs/tap_estimate.rst, at FF, the hold
+# path from u_lane1/xs_data[32] into u_xlane.source_q[96] read +9.1 ps here and -3.5 ps at
+# sign-off, because u_lane1's tap came 20.9 ps earlier once extracted and the register's clock
+# only 9.9 ps earlier (12.6 ps lost in all). Registers that capture a lane's output with less
+# than 40 ps of hold slack here get a hold uncertainty 13 ps above the clock's 10 ps for the
+# repair, on all their paths, and the clock's figure back after it.
+proc lane_output_capture_clocks {limit} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vpu_lane"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slack_min] < $limit} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  # Forward through combinational cells to the first registers
+  set seen [dict create]
+  set clocks [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set clocks "[string map {\\ {}} [$inst getName]]/CLK" 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return [get_pins [dict keys $clocks]]
+}
+set lane_capture [lane_output_capture_clocks 40.0]
+puts "top global route: [llength $lane_capture] registers capture lane outputs with under 40 ps of hold slack"
+if {[llength $lane_capture] == 0} {
+  error "top global route: no register captures a lane output within 40 ps; the selection is broken"
+}
+
 global_route -start_incremental
 buffer_scan_data_inputs grt
-repair_slew 30
+slew_on_extracted_m7
 repair_timing -setup -setup_margin 35 -repair_tns 100
+set_clock_uncertainty -hold 23 $lane_capture
 repair_timing -hold -hold_margin 8
-repair_slew 30
+puts "top global route: hold with the lane outputs' larger margin"
+report_worst_slack -min -digits 1
+set_clock_uncertainty -hold 10 $lane_capture
+slew_on_extracted_m7
 repair_timing -setup -setup_margin 35 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
