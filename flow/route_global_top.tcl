@@ -40,15 +40,12 @@ report_worst_slack -min -digits 1
 # each side, and its two INVx2 drivers read 188.8 and 197.3 ps here and 338.4 and 325.7 ps at
 # sign-off. The 90th percentile stands for M7 in the slew repairs only; timing repair keeps the
 # table, so that the H-tree, whose isolated M7 wires extracted 0.113 fF/um, is not made later.
-# The lanes' outputs into the spine are repaired for hold with a larger margin (lane_output_hold).
+# The lanes' outputs into the spine are repaired for hold with a larger margin (below).
 source flow/eco_rules.tcl
 set m7_table_cap 1.47030E-01
 set m7_resistance 1.25311E-02
-proc slew_on_extracted_m7 {} {
-  set_layer_rc -layer M7 -resistance $::m7_resistance -capacitance 0.252
-  estimate_parasitics -global_routing
-  repair_slew 30
-  set_layer_rc -layer M7 -resistance $::m7_resistance -capacitance $::m7_table_cap
+proc m7_capacitance {value} {
+  set_layer_rc -layer M7 -resistance $::m7_resistance -capacitance $value
   estimate_parasitics -global_routing
 }
 
@@ -103,19 +100,37 @@ if {[llength $lane_capture] == 0} {
   error "top global route: no register captures a lane output within 40 ps; the selection is broken"
 }
 
-global_route -start_incremental
-buffer_scan_data_inputs grt
-slew_on_extracted_m7
-repair_timing -setup -setup_margin 35 -repair_tns 100
-set_clock_uncertainty -hold 23 $lane_capture
-repair_timing -hold -hold_margin 8
-puts "top global route: hold with the lane outputs' larger margin"
-report_worst_slack -min -digits 1
-set_clock_uncertainty -hold 10 $lane_capture
-slew_on_extracted_m7
-repair_timing -setup -setup_margin 35 -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
+# Each repair runs in an incremental global route of its own, with the parasitics estimated
+# between them: estimated inside one, after the slew repair, the router's edge usage underflowed
+# in the setup repair that followed (GRT-0228, usage 65534).
+proc incremental {body} {
+  global_route -start_incremental
+  uplevel 1 $body
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
+}
+m7_capacitance 0.252
+incremental {
+  buffer_scan_data_inputs grt
+  repair_slew 30
+}
+m7_capacitance $m7_table_cap
+incremental {
+  repair_timing -setup -setup_margin 35 -repair_tns 100
+  set_clock_uncertainty -hold 23 $lane_capture
+  repair_timing -hold -hold_margin 8
+  puts "top global route: hold with the lane outputs' larger margin"
+  report_worst_slack -min -digits 1
+  set_clock_uncertainty -hold 10 $lane_capture
+}
+m7_capacitance 0.252
+incremental {
+  repair_slew 30
+}
+m7_capacitance $m7_table_cap
+incremental {
+  repair_timing -setup -setup_margin 35 -repair_tns 100
+}
 
 estimate_parasitics -global_routing
 puts "top global route: after repair"
