@@ -38,7 +38,7 @@ report_worst_slack -min -digits 1
 # 267 signal nets routed over 80% on M7 (0.202 fF/um on average, 0.252 at the 90th percentile,
 # 0.276 at most): the load bus into u_lane3 runs there at the minimum pitch with a neighbour on
 # each side, and its two INVx2 drivers read 188.8 and 197.3 ps here and 338.4 and 325.7 ps at
-# sign-off. The 90th percentile stands for M7 in the slew repairs only; timing repair keeps the
+# sign-off. The 90th percentile stands for M7 in a last slew repair of its own; timing repair keeps the
 # table, so that the H-tree, whose isolated M7 wires extracted 0.113 fF/um, is not made later.
 # The lanes' outputs into the spine are repaired for hold with a larger margin (below).
 source flow/eco_rules.tcl
@@ -100,37 +100,32 @@ if {[llength $lane_capture] == 0} {
   error "top global route: no register captures a lane output within 40 ps; the selection is broken"
 }
 
-# Each repair runs in an incremental global route of its own, with the parasitics estimated
-# between them: estimated inside one, after the slew repair, the router's edge usage underflowed
-# in the setup repair that followed (GRT-0228, usage 65534).
-proc incremental {body} {
-  global_route -start_incremental
-  uplevel 1 $body
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
-}
+# The repairs run in one incremental global route at the layer table's RC, as before; the slew
+# repair at M7's extracted capacitance follows in an incremental route of its own. Run with that
+# capacitance ahead of the setup repair, in one incremental route or in one each, the setup
+# repair stopped in its first pass on GRT-0228 (an edge usage of 65534, an underflow).
+global_route -start_incremental
+buffer_scan_data_inputs grt
+repair_slew 30
+repair_timing -setup -setup_margin 35 -repair_tns 100
+set_clock_uncertainty -hold 23 $lane_capture
+repair_timing -hold -hold_margin 8
+puts "top global route: hold with the lane outputs' larger margin"
+report_worst_slack -min -digits 1
+set_clock_uncertainty -hold 10 $lane_capture
+repair_slew 30
+repair_timing -setup -setup_margin 35 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental.rpt
+
 m7_capacitance 0.252
-incremental {
-  buffer_scan_data_inputs grt
-  repair_slew 30
-}
+puts "top global route: slew at M7's extracted capacitance"
+report_check_types -max_slew -violators
+global_route -start_incremental
+repair_slew 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(B)/5_1_grt_incremental_m7.rpt
 m7_capacitance $m7_table_cap
-incremental {
-  repair_timing -setup -setup_margin 35 -repair_tns 100
-  set_clock_uncertainty -hold 23 $lane_capture
-  repair_timing -hold -hold_margin 8
-  puts "top global route: hold with the lane outputs' larger margin"
-  report_worst_slack -min -digits 1
-  set_clock_uncertainty -hold 10 $lane_capture
-}
-m7_capacitance 0.252
-incremental {
-  repair_slew 30
-}
-m7_capacitance $m7_table_cap
-incremental {
-  repair_timing -setup -setup_margin 35 -repair_tns 100
-}
 
 estimate_parasitics -global_routing
 puts "top global route: after repair"
