@@ -160,16 +160,13 @@ if {$::env(LEVEL) eq "vpu_lane"} {
   close $handle
   # The spine's root (the input of clk_spine_buf) and the taps hang from the same trunk, so the
   # target is the root's arrival plus the H-tree's delay from the root to the taps plus the lane
-  # latency. That delay is estimated with the RC per um that extraction gave the routed H-tree,
-  # and the spine's tree, routed on M2 to M5 like the rest of the clock, with the clock wire's M5
-  # RC. The H-tree runs on M6 across and M7 up and down (flow/htree_guides.tcl) with no
-  # neighbours: its tap nets extracted 2,016 ohm and 17.1 fF over 151 um of M7 (13.3 ohm and
-  # 0.113 fF per um) against the layer table's 12.5 ohm and 0.147 fF. With M6's and M7's table
-  # RC the tree stage put the delay from the root to the taps at 114.4 ps at SS against 101.9 ps
-  # routed, so the spine landed 9.1 ps late against the lanes; with the extracted RC, on the same
-  # database, at 107.8 ps. The spine's own tree from its root came to 365.7 ps against 366.7 ps
-  # routed (runs/tap_estimate.rst, runs/hold_margin.rst).
-  set_wire_rc -clock -resistance 0.0133 -capacitance 0.113
+  # latency. That delay is estimated with the RC of the H-tree's own layers, M6 across and M7 up
+  # and down (flow/htree_guides.tcl), and the spine's tree, routed on M2 to M5 like the rest of
+  # the clock, with the clock wire's M5 RC. With every clock net on M5 the tree stage put the
+  # delay from the root to the taps at 120.1 ps at SS against 104.3 ps routed, and with M6 and M7
+  # at 114.4 ps; the spine's own tree from its root came to 383.4 ps against 381.2 ps routed
+  # (runs/tap_estimate.rst).
+  set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
   set tap_arrival [get_property [get_pins u_lane0/clk] arrival_max_rise]
   set tree_delay [expr {$tap_arrival - [get_property [get_pins clk_spine_buf/A] arrival_max_rise]}]
@@ -177,7 +174,7 @@ if {$::env(LEVEL) eq "vpu_lane"} {
   estimate_parasitics -placement
   set root_arrival [get_property [get_pins clk_spine_buf/A] arrival_max_rise]
   set target [expr {$root_arrival + $tree_delay + $lane_latency}]
-  puts [format "cts: spine root at %.1f ps, H-tree from the root to the taps %.1f ps (extracted RC)\
+  puts [format "cts: spine root at %.1f ps, H-tree from the root to the taps %.1f ps on M6 and M7\
     (taps at %.1f ps), lane latency %.1f ps, target %.1f ps" $root_arrival $tree_delay \
     $tap_arrival $lane_latency $target]
   set spine_buffer [$block findInst clk_spine_buf]
