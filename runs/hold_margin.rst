@@ -124,3 +124,101 @@ inserted 446 buffers (337 before). At M7's extracted capacitance 4 pins read ove
 ``u_lane2/xs_data[33]`` 325.1 ps, ``_055407_/Y`` 320.9 ps) and 98 over the
 margin; that repair put 138 buffers on 69 nets and resized 51 cells. The stage
 ended at +32.8 ps setup and +7.1 ps hold on the router's wires at the table's RC.
+
+Detailed route and finish
+-------------------------
+
+``make LEVEL=vpu_top THREADS=12 route``: 0 violations after 8 passes (27,391,
+5,505, 4,923, 188, 14, 1, 1, 0), 96 min, 30.6 GB peak; ``make LEVEL=vpu_top
+THREADS=8 finish``, 2 min. The lane was not routed again. (A first start of the
+route ran four times at once for about three minutes, from chain scripts of the
+failed global routes that were still waiting; all four were stopped and the
+route ran again alone.)
+
+Sign-off
+--------
+
+Recorded runs in the clean clone ``/work/release`` with this ``build/`` linked;
+excerpts in runs/excerpts/lane_signoff.txt and runs/excerpts/top_signoff.txt,
+figures in runs/signoff.csv.
+
+* Lane (``make signoff-lane SIGNOFF_ARGS=--record SIGNOFF_THREADS=3`` at fec57a7,
+  beside the top's detailed route, 49 min): **SIGNOFF PASS vpu_lane**, 28 checks;
+  its 18 figures are unchanged (setup +8.5 ps, hold +2.6 ps).
+* Top, first run (``make signoff-top SIGNOFF_ARGS=--record SIGNOFF_THREADS=10``
+  at fec57a7, 49 min): SIGNOFF FAIL, 27 checks pass. Electrical failed only
+  because nothing failed any more under its pending row (slew passes), so the row
+  was taken out of signoff/pending and the run made again at 3599d42, whose flow
+  is the same (below).
+* Top, recorded run (``make signoff-top SIGNOFF_ARGS=--record
+  SIGNOFF_THREADS=12`` at 3599d42): see the next list and
+  runs/excerpts/top_signoff.txt.
+
+  - Slew passes at every corner (338.4 and 325.7 ps on two pins before).
+  - Hold at FF: the lanes' outputs into ``u_xlane`` pass, worst +6.6 ps
+    (``u_lane3/xs_data[2]`` into ``source_q[194]``; -3.5 ps before).
+  - Hold at FF misses by 2.0 ps on 2 of 20,179 endpoints, both scan data inputs
+    inside the spine where a free register's output runs straight to a gated
+    register's ``SI`` pin: ``u_mem.u_bank_arb.bank_req_be[9]`` into
+    ``u_xlane.source_q[190]`` (launch clocked at 235.5 ps, capture at 278.5 ps)
+    and ``u_xlane.stage_command[2][7]`` into ``u_xlane.pm_data[22]`` (-1.0 ps;
+    239.7 against 283.0 ps). The spine's registers spread from 435.8 to 480.3 ps
+    at SS and from 256.0 to 286.7 ps at FF, and these two pairs sit near its
+    ends; the
+    global-route repair had left every hold path at +7.1 ps or more on the
+    router's wires.
+  - Setup +3.4 ps at SS (+11.6 ps before) on
+    ``u_mem.g_agu[0].u_agu.buf_rd[1]`` to ``element_addr[32]``, against +32.8 ps
+    at global route: 29.4 ps lost, near the 26.3 ps of runs/spine_balance.rst.
+
+Own checks
+----------
+
+``make signoff-own SIGNOFF_THREADS=4`` in the same clone at fec57a7, started once
+the first top run had written its parasitics (43 min; excerpt in
+runs/excerpts/own_checks.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS (build before)
+     - FF (build before)
+   * - tap arrivals, spread
+     - 199.6 to 199.7 ps, 0.1 ps (0.2)
+     - 121.4 to 121.5 ps, 0.1 ps (0.2)
+   * - spine registers
+     - 435.8 to 480.3 ps (436.1 to 481.5)
+     - 256.0 to 286.7 ps (255.9 to 285.1)
+   * - insertion delay, flat skew
+     - 511.0 ps, 82.4 ps (511.5, 82.5), pass
+     - 317.4 ps, 64.9 ps (317.6, 65.0), pass
+   * - flat setup
+     - +3.4 ps (+10.5), pass
+     - +294.7 ps
+   * - flat hold
+     - +15.9 ps (+10.7)
+     - **-2.0 ps** (-5.0), ``u_mem.u_bank_arb.bank_req_be[9]`` to
+       ``u_xlane.source_q[190]`` ``SI``, as at sign-off
+   * - flat hold, spine to lane
+     - +82.4 ps (+81.2)
+     - +21.9 ps (+21.1)
+   * - SLVT and hold-buffer shares, lane / over the top
+     - 16.49% and 4.09% / 14.12% and 3.59%, pass
+     -
+   * - scan shift, lane and top netlists; four-state reset
+     - pass
+     -
+
+What would close the rest
+-------------------------
+
+None of these was run. The hold misses are 2.0 and 1.0 ps on two direct scan
+connections, each from a free register of the spine to a gated one 43 ps later at
+FF. A scan stitch that orders each chain by clock group as well as by place, a
+delay cell on scan connections that cross groups, or a hold margin at global
+route for scan data inputs between groups like the one for the lanes' outputs,
+would take them out; each needs the top's global route and detailed route again
+(about 2 h). The scripted ECO stage would serve too once its route step no longer
+crashes on this OpenROAD.

@@ -427,6 +427,15 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 0 (sampled windows), 0 routing markers
      - 8,641 um2 cells; 1,726 hold buffers at the tree, 337 at global route; 6 router passes, 101 min; 2 slew pins over
+   * - top, larger hold margin for the lanes' outputs, slew at M7's extracted capacitance (flow fec57a7, runs/hold_margin.rst)
+     - 3f22104
+     - GDS, sign-off run recorded
+     - +3.4
+     - 0
+     - -2.0
+     - 0
+     - 0 (sampled windows), 0 routing markers
+     - 8,679 um2 cells; 1,726 hold buffers at the tree, 446 at global route; 8 router passes, 96 min; no slew pin over
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -487,3 +496,7 @@ Records:
 * `tap_estimate.rst <tap_estimate.rst>`_: the tree stage's estimate of the
   H-tree against the route, the spine aimed at its root plus the H-tree's
   delay, the top rebuilt from its tree, its sign-off runs and own checks.
+* `hold_margin.rst <hold_margin.rst>`_: what the lanes' hold paths lose from
+  global route to sign-off, M7's extracted capacitance, the global-route repair
+  built on both, a tree-stage trial taken back, the top routed again, its sign-off
+  runs and own checks.

@@ -26,21 +26,21 @@ again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um. In the last build (flow of commit 6027c3e,
-runs/tap_estimate.rst; the lane's stages as in runs/spine_balance.rst) the top's
-tree brings each clock gate's registers and the free ones on their own to the
-spine root's arrival plus the H-tree's delay to the taps plus the routed lane's
-latency, and both levels route without a violation. **The lane is signed off:
-`signoff run` gives SIGNOFF PASS for `vpu_lane`** (setup +8.5 ps, hold +2.6 ps).
-**The design is not signed off**: the top's run leaves slack open (hold -3.5 ps
-at FF on 7 lane-to-spine endpoints; setup now passes, +11.6 ps at SS) and
-electrical (2 pins over the slew limit at SS, on the load bus into `u_lane3`);
-its other checks pass. The clock tree passes the own limits at both corners
-(flat skew 82.5 ps at SS); flat timing misses hold at FF on the same paths. Every
-open item stands in signoff/pending with its figure and cause. runs/signoff.csv
-holds the figures of the recorded sign-off runs of this build (`make
-signoff-lane` and `make signoff-top` with `--record`, in a clean clone of
-6027c3e).
+netlist, is 110.592 x 144.72 um. In the last build (flow of commit fec57a7,
+runs/hold_margin.rst; the top's tree and the lane's stages as in
+runs/tap_estimate.rst) the top's global-route repair gives the registers that
+capture the lanes' outputs a 13 ps larger hold margin and repairs slew once more
+with M7's extracted capacitance, and both levels route without a violation.
+**The lane is signed off: `signoff run` gives SIGNOFF PASS for `vpu_lane`**
+(setup +8.5 ps, hold +2.6 ps). **The design is not signed off**: the top's run
+leaves slack open, hold -2.0 ps at FF on 2 scan data inputs inside the spine
+(the lanes' outputs into the spine now pass at +6.6 ps; setup passes, +3.4 ps at
+SS); its other checks pass, slew among them. The clock tree passes the own limits
+at both corners (flat skew 82.4 ps at SS); flat timing misses hold at FF on the
+same scan path. Every open item stands in signoff/pending with its figure and
+cause. runs/signoff.csv holds the figures of the recorded sign-off runs of this
+build (`make signoff-lane` at fec57a7 and `make signoff-top` at 3599d42, whose
+flow is the same, with `--record`, in a clean clone).
 
 Targets and results
 -------------------
@@ -48,7 +48,7 @@ Targets and results
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
 sign-off timing. Routed and sign-off figures are from the build of
-runs/tap_estimate.rst (RTL 3f22104, flow of 6027c3e; the lane's stages unchanged
+runs/hold_margin.rst (RTL 3f22104, flow of fec57a7; the lane's stages unchanged
 from runs/spine_balance.rst).
 
 | target | limit | result | run |
@@ -63,7 +63,7 @@ from runs/spine_balance.rst).
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
 | cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/spine_balance.rst |
-| SLVT share of cells | at most 28% | lane 16.49%, 14.13% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/tap_estimate.rst |
+| SLVT share of cells | at most 28% | lane 16.49%, 14.12% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/hold_margin.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
@@ -71,17 +71,17 @@ from runs/spine_balance.rst).
 | lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6%, 367,861 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/spine_balance.rst |
 | lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/spine_balance.rst |
 | lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/spine_balance.rst |
-| top detailed route | no violation | 0 after 6 passes; sign-off's routing check passes | runs/tap_estimate.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +11.6 ps at SS, hold **-3.5 ps** (7 lane-to-spine endpoints at FF) | `signoff run`, runs/tap_estimate.rst |
+| top detailed route | no violation | 0 after 8 passes; sign-off's routing check passes | runs/hold_margin.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +3.4 ps at SS, hold **-2.0 ps** (2 scan data inputs inside the spine at FF; lane outputs into the spine +6.6 ps) | `signoff run`, runs/hold_margin.rst |
 | static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/tap_estimate.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.2 ps, 511.5 ps, 82.5 ps at SS (FF 0.2, 317.6, 65.0 ps) | `scripts/clock_tree_report.tcl`, runs/tap_estimate.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.1 ps, 511.0 ps, 82.4 ps at SS (FF 0.1, 317.4, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/hold_margin.rst |
 | lane port register skew | 62.5 ps | 42.1 ps at sign-off | `signoff run`, runs/spine_balance.rst |
-| hold buffers | under 10% of cell area | lane 4.09%, 3.57% over the top with four lanes | `scripts/cell_shares.py`, runs/tap_estimate.rst |
-| flat timing at SS and FF with parasitics | no violation | setup +10.5 ps at SS; hold **-5.0 ps** at FF lane to spine, +21.1 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/tap_estimate.rst |
-| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/tap_estimate.rst |
-| slew at sign-off | at most 320 ps at SS | lane passes; top **338.4 ps** and 325.7 ps on 2 pins | `signoff run`, runs/tap_estimate.rst |
+| hold buffers | under 10% of cell area | lane 4.09%, 3.59% over the top with four lanes | `scripts/cell_shares.py`, runs/hold_margin.rst |
+| flat timing at SS and FF with parasitics | no violation | setup +3.4 ps at SS; hold **-2.0 ps** at FF on a scan data input inside the spine, +21.9 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/hold_margin.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/hold_margin.rst |
+| slew at sign-off | at most 320 ps at SS | passes at both levels (top 338.4 ps on 2 pins before) | `signoff run`, runs/hold_margin.rst |
 | DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/spine_balance.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top OPEN, not signed off** (slack and electrical open, 27 checks pass) | runs/signoff.csv, signoff/pending, runs/tap_estimate.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top OPEN, not signed off** (slack open, 28 checks pass) | runs/signoff.csv, signoff/pending, runs/hold_margin.rst |
 
 Using it
 --------
@@ -122,7 +122,11 @@ always with the one lane abstract that `flow/lane_abstract.py` writes from the
 lane's outline and pins; its tree brings the spine's registers to the tap arrival
 plus the routed lane's mean register latency (`make LEVEL=vpu_top htree-estimate`
 sets the tree stage's estimate of the H-tree beside the routed figures). Port buffers into scan data pins, clock sinks on branch nets and
-slew are repaired before the detailed route (`flow/eco_rules.tcl`), so both levels
+slew are repaired before the detailed route (`flow/eco_rules.tcl`); at the top the
+registers that capture the lanes' outputs get a 13 ps larger hold margin there,
+and slew is repaired once more with M7's extracted capacitance
+(`flow/route_global_top.tcl`, `scripts/layer_capacitance.py`,
+runs/hold_margin.rst). So both levels
 finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
 OpenROAD (runs/lane_eco.rst; on the top it broke 10,220 nets and crashed,
@@ -149,6 +153,6 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | tests/cases/ | generated programs with expected results, and the bad inputs of the own checks |
 | constraints/ | SDC per level and mode (`func`, `shift`) |
 | flow/ | synthesis, scan, floorplan, power grid, placement, clock tree, routing and view scripts |
-| scripts/ | own checks: floorplan, cell shares, clock tree, flat timing, scan shift, four-state reset |
+| scripts/ | own checks: floorplan, cell shares, clock tree, flat timing, scan shift, four-state reset; the extracted capacitance per layer |
 | signoff/ | sign-off configurations, the locked limits, and the pending list |
 | runs/ | the table of runs, their records and pictures |
