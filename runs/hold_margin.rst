@@ -102,11 +102,16 @@ tree stage put the delay from the spine's root to the taps at 107.8 ps at SS
 had stopped 5.7 ps short of its target. So the spine moved by about 1 ps. The
 global-route repair on this tree then stopped in its first setup pass on
 ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (301, 302)
-usage=65534``, an underflow in the incremental router, twice: with the slew
-repair at M7's extracted capacitance in the same incremental route, and with
-each repair in an incremental route of its own. The same repair script ran to its
-end on the tree of runs/tap_estimate.rst (a trial at 4 threads, and the build
-below at 12). ``flow/cts.tcl`` went back to its state at 6027c3e (commit
+usage=65534``, an underflow in the incremental router, three times: with the
+slew repair at M7's extracted capacitance in the same incremental route (5e51ce6),
+with each repair in an incremental route of its own (564ddcb), and with the
+repairs at the table's RC first and the M7 slew repair after them (c0d9697). The
+repair scripts of 5e51ce6 and c0d9697 ran to their end on the tree of
+runs/tap_estimate.rst (the first in a trial at 4 threads, the second in the build
+below at 12), so the underflow came with the trial's tree, not with the order of
+the repairs; the comment above the repairs in ``flow/route_global_top.tcl``
+still blames the order, and is to be corrected with the next change of that
+stage (a comment edit there would make the stage run again). ``flow/cts.tcl`` went back to its state at 6027c3e (commit
 fec57a7), and that tree's database, whose stage inputs were again the same, was
 kept; the lane's tree stage ran again and came out byte for byte the same
 (sha256 447f0295...).
@@ -151,8 +156,9 @@ figures in runs/signoff.csv.
   was taken out of signoff/pending and the run made again at 3599d42, whose flow
   is the same (below).
 * Top, recorded run (``make signoff-top SIGNOFF_ARGS=--record
-  SIGNOFF_THREADS=12`` at 3599d42): see the next list and
-  runs/excerpts/top_signoff.txt.
+  SIGNOFF_THREADS=12`` at 3599d42, 45 min, 13.8 GB peak): **SIGNOFF OPEN
+  vpu_top**, 28 checks pass, slack is open; IR drop 0.47% on VDD and 0.30% on
+  VSS. The figures are those of the first run.
 
   - Slew passes at every corner (338.4 and 325.7 ps on two pins before).
   - Hold at FF: the lanes' outputs into ``u_xlane`` pass, worst +6.6 ps

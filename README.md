@@ -73,7 +73,7 @@ from runs/spine_balance.rst).
 | lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/spine_balance.rst |
 | top detailed route | no violation | 0 after 8 passes; sign-off's routing check passes | runs/hold_margin.rst |
 | setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +3.4 ps at SS, hold **-2.0 ps** (2 scan data inputs inside the spine at FF; lane outputs into the spine +6.6 ps) | `signoff run`, runs/hold_margin.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/tap_estimate.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/hold_margin.rst |
 | H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.1 ps, 511.0 ps, 82.4 ps at SS (FF 0.1, 317.4, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/hold_margin.rst |
 | lane port register skew | 62.5 ps | 42.1 ps at sign-off | `signoff run`, runs/spine_balance.rst |
 | hold buffers | under 10% of cell area | lane 4.09%, 3.59% over the top with four lanes | `scripts/cell_shares.py`, runs/hold_margin.rst |
@@ -94,8 +94,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit 1adb232 in 17 minutes (and at b8bc87e in 22, beside the top's
-detailed route).
+clone at commit 645e241 in 19 minutes, beside the top's sign-off run (at 1adb232
+in 17).
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
