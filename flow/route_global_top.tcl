@@ -100,19 +100,56 @@ if {[llength $lane_capture] == 0} {
   error "top global route: no register captures a lane output within 40 ps; the selection is broken"
 }
 
-# The repairs run in one incremental global route at the layer table's RC, as before; the slew
-# repair at M7's extracted capacitance follows in an incremental route of its own. Run with that
-# capacitance ahead of the setup repair, in one incremental route or in one each, the setup
-# repair stopped in its first pass on GRT-0228 (an edge usage of 65534, an underflow).
+# SCAN LINKS INTO A LATER CLOCK BRANCH
+# The routed top of runs/hold_margin.rst missed hold at sign-off by 2.0 and 1.0 ps at FF on two
+# scan data inputs inside the spine, u_xlane.source_q[190] from u_mem.u_bank_arb.bank_req_be[9]
+# and u_xlane.pm_data[22] from u_xlane.stage_command[2][7], after at least +7.1 ps here: each
+# links a free register to a gated one clocked about 43 ps later at FF. The loss on these two
+# was not measured apart; it is taken to come as on the lanes' outputs above, from the router's
+# wires misjudging two clock branches by different amounts. Scan data
+# inputs with under 40 ps of hold slack here, whose register is clocked over 20 ps after the
+# register that drives it, get the lanes' outputs' larger hold margin too. These paths shift at
+# an eighth of the core rate and have setup to spare, so their registers' functional paths are
+# the only ones that pay, in the same repair.
+proc scan_link_capture_clocks {limit skew} {
+  set clocks {}
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $limit} continue
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path eq ""} continue
+    set start [get_full_name [get_property $path startpoint]]
+    # A chain's first register is driven from its scan-in port
+    if {[string first / $start] < 0} continue
+    set launch [get_pins [file dirname $start]/CLK]
+    set capture [get_pins [file dirname [get_full_name $pin]]/CLK]
+    if {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise] > $skew} {
+      lappend clocks $capture
+    }
+  }
+  return $clocks
+}
+set scan_capture [scan_link_capture_clocks 40.0 20.0]
+puts "top global route: [llength $scan_capture] scan data inputs under 40 ps of hold slack are clocked over 20 ps after their driver"
+if {[llength $scan_capture] == 0} {
+  error "top global route: no scan link within 40 ps crosses to a later branch; the selection is broken"
+}
+set larger_margin [concat $lane_capture $scan_capture]
+
+# The repairs run in one incremental global route at the layer table's RC; the slew repair at
+# M7's extracted capacitance follows in an incremental route of its own. On the tree of 5e51ce6,
+# aimed with the H-tree's extracted RC, the setup repair stopped in its first pass on GRT-0228
+# (an edge usage of 65534, an underflow) three times, whatever the order of the repairs; on this
+# tree the same repairs run to their end (runs/hold_margin.rst).
 global_route -start_incremental
 buffer_scan_data_inputs grt
 repair_slew 30
 repair_timing -setup -setup_margin 35 -repair_tns 100
-set_clock_uncertainty -hold 23 $lane_capture
+set_clock_uncertainty -hold 23 $larger_margin
 repair_timing -hold -hold_margin 8
-puts "top global route: hold with the lane outputs' larger margin"
+puts "top global route: hold with the larger margin for lane outputs and scan links"
 report_worst_slack -min -digits 1
-set_clock_uncertainty -hold 10 $lane_capture
+set_clock_uncertainty -hold 10 $larger_margin
 repair_slew 30
 repair_timing -setup -setup_margin 35 -repair_tns 100
 detailed_placement
