@@ -103,15 +103,21 @@ if {[llength $lane_capture] == 0} {
 # SCAN LINKS INTO A LATER CLOCK BRANCH
 # The routed top of runs/hold_margin.rst missed hold at sign-off by 2.0 and 1.0 ps at FF on two
 # scan data inputs inside the spine, u_xlane.source_q[190] from u_mem.u_bank_arb.bank_req_be[9]
-# and u_xlane.pm_data[22] from u_xlane.stage_command[2][7], after at least +7.1 ps here: each
-# links a free register to a gated one clocked about 43 ps later at FF. The loss on these two
-# was not measured apart; it is taken to come as on the lanes' outputs above, from the router's
-# wires misjudging two clock branches by different amounts. Scan data
-# inputs with under 40 ps of hold slack here, whose register is clocked over 20 ps after the
-# register that drives it, get the lanes' outputs' larger hold margin too. These paths shift at
-# an eighth of the core rate and have setup to spare, so their registers' functional paths are
-# the only ones that pay, in the same repair.
+# and u_xlane.pm_data[22] from u_xlane.stage_command[2][7], after at least +7.1 ps here. Each
+# links a free register to one behind a clock gate, whose clock paths part just below the
+# spine's root. At FF the first one's capture clock arrived, late-derated, 43.0 ps after its
+# launch at sign-off (36.0 ps on this build's tree at the placement estimate), and the
+# reconvergence credit covers only the short common part. The loss on these two was not
+# measured apart; it is taken to come as on the lanes' outputs above, from the router's wires
+# misjudging two clock branches by different amounts. On this build's tree (placement
+# estimate) the two read 30.5 and 24.9 ps on the measure below, the path's required time less
+# the clock's uncertainty and its launch clock's arrival (the credited skew plus the hold
+# time), where 6,757 of the 7,605 scan data inputs under 40 ps of slack read under 20 ps. Scan
+# data inputs under 40 ps of hold slack here that read over 20 ps get the lanes' outputs' larger
+# hold margin too. These paths shift at an eighth of the core rate and have setup to spare;
+# their registers' functional paths get the margin as well, in the same repair.
 proc scan_link_capture_clocks {limit skew} {
+  set uncertainty 10.0
   set clocks {}
   foreach pin [get_pins -hierarchical */SI] {
     set slack [get_property $pin slack_min]
@@ -122,15 +128,19 @@ proc scan_link_capture_clocks {limit skew} {
     # A chain's first register is driven from its scan-in port
     if {[string first / $start] < 0} continue
     set launch [get_pins [file dirname $start]/CLK]
-    set capture [get_pins [file dirname [get_full_name $pin]]/CLK]
-    if {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise] > $skew} {
-      lappend clocks $capture
+    if {[llength $launch] != 1} {
+      error "top global route: no clock pin for the scan link from $start"
+    }
+    # PathEnd times are in seconds, pin properties in the SDC's picoseconds
+    set required [expr {[$path data_required_time] * 1e12}]
+    if {$required - $uncertainty - [get_property $launch arrival_min_rise] > $skew} {
+      lappend clocks [get_pins [file dirname [get_full_name $pin]]/CLK]
     }
   }
   return $clocks
 }
 set scan_capture [scan_link_capture_clocks 40.0 20.0]
-puts "top global route: [llength $scan_capture] scan data inputs under 40 ps of hold slack are clocked over 20 ps after their driver"
+puts "top global route: [llength $scan_capture] scan data inputs under 40 ps of hold slack have their capture clock over 20 ps after the launch"
 if {[llength $scan_capture] == 0} {
   error "top global route: no scan link within 40 ps crosses to a later branch; the selection is broken"
 }
