@@ -8,16 +8,19 @@ south edge, at the spine's foot, where the host core abuts the west half and the
 modem's DMA switch the east half. Supply enters from bumps through pins on M9.
 
 This note gives what chip integration needs for release 1.0 of the block. The
-views are built by ``make handoff`` from the release commit, see the README. The
-block is **not signed off**. Every open item stands in signoff/pending with its
-figure, and those that touch integration are listed at the end.
+views are built by ``make handoff`` from the release commit, see the README. Both
+levels are signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane`` and
+``vpu_top`` (runs/scan_link_margin.rst). The items that stay open stand in
+signoff/pending, and those that touch integration are listed at the end.
 
 The lane has 847 partition signals, an outline of 110.592 x 144.720 um, and one
 abstract for every stage of the top. Both levels were last built with it from an
 empty ``build/`` in runs/spine_balance.rst (RTL 3f22104), and the top's tree,
 global route and detailed route again in runs/tap_estimate.rst (flow of 6027c3e),
 and its global route and detailed route on that tree in runs/hold_margin.rst
-(flow of fec57a7); the clock table and the open items below give that build's figures. Figures that name
+(flow of fec57a7). Both levels were built again from an empty ``build/`` in
+runs/scan_link_margin.rst (flow of 4aaaff3, the same tree stage); the clock table
+and the items at the end give that build's figures. Figures that name
 runs/first_signoff.rst or runs/top_eco.rst come from the earlier 866-signal lane
 of 112.320 x 144.720 um and the top built with it, and were not measured again;
 each is marked where it appears.
@@ -392,7 +395,7 @@ port registers lie in a band of 43.1 ps at SS, the worst 23.2 ps from the mean
 (runs/lane_clock.rst).
 
 Every figure in the next table is from the routed build of
-runs/hold_margin.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
+runs/scan_link_margin.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -402,22 +405,22 @@ runs/hold_margin.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
      - SS
      - FF
    * - ``clk`` pin to the lane taps
-     - 199.6 to 199.7 ps
-     - 121.4 to 121.5 ps
+     - 199.5 to 199.7 ps
+     - 121.5 to 121.7 ps
    * - spread of the four taps
-     - 0.1 ps
-     - 0.1 ps
+     - 0.2 ps
+     - 0.2 ps
    * - lane tap to the lane's registers
      - 229.0 to 311.4 ps
      - 131.2 to 195.9 ps
    * - ``clk`` pin to the spine's registers
-     - 435.8 to 480.3 ps
-     - 256.0 to 286.7 ps
+     - 435.5 to 480.7 ps
+     - 255.5 to 285.4 ps
    * - insertion delay, ``clk`` pin to the last register
-     - 511.0 ps
-     - 317.4 ps
+     - 511.1 ps
+     - 317.6 ps
    * - skew over every ``clk`` register, flat
-     - 82.4 ps
+     - 82.5 ps
      - 64.9 ps
 
 The specification's limits are 15 ps tap spread, 600 ps insertion delay and
@@ -426,7 +429,7 @@ register spread, since the spine's registers lie within the lanes' band.
 
 The port budgets count from the mean clock arrival at the block's registers, not
 from the ``clk`` pin. The spine's registers see ``clk`` 436.1 to 481.5 ps after
-the pin at SS and 256.0 to 286.7 ps at FF (runs/hold_margin.rst), so the chip must either balance its neighbours' clock to
+the pin at SS and 255.5 to 285.4 ps at FF (runs/scan_link_margin.rst), so the chip must either balance its neighbours' clock to
 them or count the difference into the neighbours' budget.
 
 The tree script, ``flow/htree.py``, builds the H-tree on the placed top. It
@@ -628,24 +631,20 @@ lane and the top built with it:
 Open items at hand-off
 ----------------------
 
-These stand in signoff/pending. They are given here where they touch the chip.
-The figures are from the build of runs/hold_margin.rst (RTL 3f22104, flow of
-fec57a7); figures elsewhere in this document that name earlier records were not
-measured again on it.
+These stand in signoff/pending, or are weaknesses found in the flow. The figures
+are from the build of runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3);
+figures elsewhere in this document that name earlier records were not measured
+again on it.
 
-* The lane is signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane``
-  (setup +8.5 ps, hold +2.6 ps, recorded in runs/signoff.csv).
-* The top is not. Slack: hold -2.0 ps at FF on 2 scan data inputs inside the
-  spine (``u_mem.u_bank_arb.bank_req_be[9]`` into ``u_xlane.source_q[190]``, and
-  ``u_xlane.stage_command[2][7]`` into ``u_xlane.pm_data[22]``); the lanes'
-  outputs into the spine pass (+6.6 ps at FF); setup passes (+3.4 ps at SS). The
-  other 28 sign-off checks pass, electrical (slew), clocks, DRC on its sampled
-  windows, routing, LVS and IR drop among them.
-* The top routes without a violation; sign-off's routing check passes.
-* Flat timing with both levels' parasitics: setup +3.4 ps at SS; hold -2.0 ps
-  at FF on the same scan data input inside the spine; spine to lane +21.9 ps at
-  FF.
+* Both levels are signed off: ``signoff run`` gives SIGNOFF PASS for
+  ``vpu_lane`` (setup +8.5 ps, hold +2.6 ps) and for ``vpu_top`` (setup
+  +15.5 ps at SS, hold +4.9 ps at FF, slew within its limit, IR drop 0.48% on
+  VDD), recorded in runs/signoff.csv.
+* Both levels route without a violation; sign-off's routing check passes.
+* Flat timing with both levels' parasitics: setup +10.5 ps at SS and hold
+  +2.4 ps at FF, both on paths inside a lane; spine to lane +20.4 ps at FF.
+  Hold inside a lane reads 0.2 ps worse flat than in the lane's own sign-off.
 * The clock tree holds the specification's limits at SS and FF (see `Clock`_):
-  tap spread 0.1 ps, insertion 511.0 ps and flat skew 82.4 ps at SS.
+  tap spread 0.2 ps, insertion 511.1 ps and flat skew 82.5 ps at SS.
 * DRC over every window of the GDS has not been run to an end on either level;
   sign-off's drc checks a sample of windows (README).

@@ -1184,7 +1184,7 @@ Clock budget
 Insertion delay and flat skew are judged on late arrivals from the ``clk`` pin
 with extracted wires, at SS and at FF. We split them between the H-tree, the
 lane's tree and the spine's tree as below. The measured column is the routed top
-of runs/hold_margin.rst with its routed lane (``scripts/clock_tree_report.tcl``
+of runs/scan_link_margin.rst with its routed lane (``scripts/clock_tree_report.tcl``
 on sign-off's SPEF).
 
 .. list-table::
@@ -1196,10 +1196,10 @@ on sign-off's SPEF).
      - measured, SS (FF)
    * - pin to lane taps (H-tree)
      - 210 ps
-     - 199.6 to 199.7 ps (121.4 to 121.5 ps)
+     - 199.5 to 199.7 ps (121.5 to 121.7 ps)
    * - spread of the four tap arrivals
      - 5 ps
-     - 0.1 ps (0.1 ps)
+     - 0.2 ps (0.2 ps)
    * - lane tap to its latest register
      - 360 ps
      - 311.4 ps (195.9 ps)
@@ -1208,13 +1208,13 @@ on sign-off's SPEF).
      - 82.4 ps (64.7 ps)
    * - spine registers
      - tap plus the lane's mean, within 35 ps
-     - 435.8 to 480.3 ps (256.0 to 286.7 ps)
+     - 435.5 to 480.7 ps (255.5 to 285.4 ps)
    * - insertion delay, pin to the last register
      - 570 ps (limit 600 ps)
-     - 511.0 ps (317.4 ps)
+     - 511.1 ps (317.6 ps)
    * - skew over all ``clk`` registers, flat
      - 80 ps (limit 100 ps)
-     - 82.4 ps (64.9 ps)
+     - 82.5 ps (64.9 ps)
 
 * Insertion is the H-tree plus the lane's latest register, 210 + 360 = 570 ps,
   which leaves 30 ps for extraction and route detours.
@@ -1225,11 +1225,11 @@ on sign-off's SPEF).
 
 On the routed build three rows are over their budget and inside the limits: the
 lane's registers spread over 82.4 ps at SS against 70; the spine's registers lie
--19.5 to +25.0 ps from the tap arrival plus the routed lane's mean latency
-(199.6 + 255.7 ps) against 35; and the flat skew is 82.4 ps against 80 (limit
+-19.8 to +25.4 ps from the tap arrival plus the routed lane's mean latency
+(199.6 + 255.7 ps) against 35; and the flat skew is 82.5 ps against 80 (limit
 100). The spine's registers lie within the lanes' band, so the flat skew is the
-lanes' spread (82.4 ps at SS, 64.9 ps at FF), and the insertion delay is the
-latest lane register (511.0 ps against 600). The spine is aimed at its root's
+lanes' spread with the taps' (82.5 ps at SS, 64.9 ps at FF), and the insertion
+delay is the latest lane register (511.1 ps against 600). The spine is aimed at its root's
 arrival plus the H-tree's delay from the root to the taps, estimated on M6 and
 M7, plus the lane's latency (runs/tap_estimate.rst); with the H-tree's extracted
 RC per um the spine moved by about 1 ps, and that trial was taken back

@@ -436,6 +436,24 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 0 (sampled windows), 0 routing markers
      - 8,679 um2 cells; 1,726 hold buffers at the tree, 446 at global route; 8 router passes, 96 min; no slew pin over
+   * - lane again on an empty build (flow fec57a7, runs/scan_link_margin.rst)
+     - 3f22104
+     - GDS, sign-off run recorded, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +2.6
+     - 0 at 0.30
+     - 0 (sampled windows)
+     - 5,205 um2 cells; tree database byte for byte as before; 8 router passes, 30 min
+   * - top, scan links into a later clock branch get the larger hold margin (flow 4aaaff3, runs/scan_link_margin.rst)
+     - 3f22104
+     - GDS, sign-off run recorded, SIGNOFF PASS
+     - +15.5
+     - 0
+     - +4.9
+     - 0
+     - 0 (sampled windows), 0 routing markers
+     - 8,702 um2 cells; 1,726 hold buffers at the tree, 756 at global route; 9 router passes, 46 min; no slew pin over
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -500,3 +518,7 @@ Records:
   global route to sign-off, M7's extracted capacitance, the global-route repair
   built on both, a tree-stage trial taken back, the top routed again, its sign-off
   runs and own checks.
+* `scan_link_margin.rst <scan_link_margin.rst>`_: the two scan links that missed
+  hold at the top, the measure that finds such links at global route, both
+  levels rebuilt from an empty build, and the sign-off runs (SIGNOFF PASS at both
+  levels) and own checks.

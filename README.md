@@ -19,28 +19,30 @@ each later change of the architecture [doc/design_review.rst](doc/design_review.
 and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 Runs and their records are in [runs/](runs/runs.rst).
 
-The design is **not signed off**. The lane did not route at its first RTL freeze
-(18a7702, runs/lane_congestion.rst), where 41% of its wire was the forward network
+**Both levels are signed off: `signoff run` gives SIGNOFF PASS for `vpu_lane` and
+for `vpu_top`** (recorded runs in a clean clone: the lane at 5b9a406, the top at
+102bd2d, whose flow is that of 4aaaff3; runs/scan_link_margin.rst). The own
+scripts pass on the same build: flat timing at SS and FF, the clock tree, the cell
+shares, scan shift and the four-state reset. What stays open is in
+signoff/pending: the platform's DRC deck over every window of both GDS files has
+not run to an end (sign-off's drc on its sample of windows passes).
+
+The lane did not route at its first RTL freeze (18a7702,
+runs/lane_congestion.rst), where 41% of its wire was the forward network
 (runs/lane_wire_classes.rst). The RTL was changed for that reason, and frozen
 again at commit 3f22104: the operand selects take only the pipe results and the
 load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows F1
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
-netlist, is 110.592 x 144.72 um. In the last build (flow of commit fec57a7,
-runs/hold_margin.rst; the top's tree and the lane's stages as in
-runs/tap_estimate.rst) the top's global-route repair gives the registers that
-capture the lanes' outputs a 13 ps larger hold margin and repairs slew once more
-with M7's extracted capacitance, and both levels route without a violation.
-**The lane is signed off: `signoff run` gives SIGNOFF PASS for `vpu_lane`**
-(setup +8.5 ps, hold +2.6 ps). **The design is not signed off**: the top's run
-leaves slack open, hold -2.0 ps at FF on 2 scan data inputs inside the spine
-(the lanes' outputs into the spine now pass at +6.6 ps; setup passes, +3.4 ps at
-SS); its other checks pass, slew among them. The clock tree passes the own limits
-at both corners (flat skew 82.4 ps at SS); flat timing misses hold at FF on the
-same scan path. Every open item stands in signoff/pending with its figure and
-cause. runs/signoff.csv holds the figures of the recorded sign-off runs of this
-build (`make signoff-lane` at fec57a7 and `make signoff-top` at 3599d42, whose
-flow is the same, with `--record`, in a clean clone).
+netlist, is 110.592 x 144.72 um. In the signed-off build (flow of commit 4aaaff3,
+built from an empty `build/`) the top's global-route repair gives a 13 ps larger
+hold margin to the registers that capture the lanes' outputs and to scan data
+inputs whose capture clock comes over 20 ps after their launch
+(runs/hold_margin.rst, runs/scan_link_margin.rst), and repairs slew once more with
+M7's extracted capacitance; both levels route without a violation. Lane: setup
++8.5 ps, hold +2.6 ps. Top: setup +15.5 ps at SS, hold +4.9 ps at FF, slew
+within its limit, IR drop 0.48%. runs/signoff.csv holds the figures of the
+recorded runs (`make signoff-lane` and `make signoff-top` with `--record`).
 
 Targets and results
 -------------------
@@ -48,8 +50,8 @@ Targets and results
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
 sign-off timing. Routed and sign-off figures are from the build of
-runs/hold_margin.rst (RTL 3f22104, flow of fec57a7; the lane's stages unchanged
-from runs/spine_balance.rst).
+runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3, both levels built from an
+empty `build/`; the lane's flow unchanged since fec57a7).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -63,7 +65,7 @@ from runs/spine_balance.rst).
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
 | cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/spine_balance.rst |
-| SLVT share of cells | at most 28% | lane 16.49%, 14.12% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/hold_margin.rst |
+| SLVT share of cells | at most 28% | lane 16.49%, 14.10% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/scan_link_margin.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
@@ -71,17 +73,17 @@ from runs/spine_balance.rst).
 | lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6%, 367,861 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/spine_balance.rst |
 | lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/spine_balance.rst |
 | lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/spine_balance.rst |
-| top detailed route | no violation | 0 after 8 passes; sign-off's routing check passes | runs/hold_margin.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +3.4 ps at SS, hold **-2.0 ps** (2 scan data inputs inside the spine at FF; lane outputs into the spine +6.6 ps) | `signoff run`, runs/hold_margin.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.47% at sign-off | `signoff run`, runs/hold_margin.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.1 ps, 511.0 ps, 82.4 ps at SS (FF 0.1, 317.4, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/hold_margin.rst |
+| top detailed route | no violation | 0 after 9 passes; sign-off's routing check passes | runs/scan_link_margin.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +15.5 ps at SS, hold +4.9 ps at FF | `signoff run`, runs/scan_link_margin.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.48% at sign-off | `signoff run`, runs/scan_link_margin.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.2 ps, 511.1 ps, 82.5 ps at SS (FF 0.2, 317.6, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/scan_link_margin.rst |
 | lane port register skew | 62.5 ps | 42.1 ps at sign-off | `signoff run`, runs/spine_balance.rst |
-| hold buffers | under 10% of cell area | lane 4.09%, 3.59% over the top with four lanes | `scripts/cell_shares.py`, runs/hold_margin.rst |
-| flat timing at SS and FF with parasitics | no violation | setup +3.4 ps at SS; hold **-2.0 ps** at FF on a scan data input inside the spine, +21.9 ps spine to lane, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/hold_margin.rst |
-| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/hold_margin.rst |
-| slew at sign-off | at most 320 ps at SS | passes at both levels (top 338.4 ps on 2 pins before) | `signoff run`, runs/hold_margin.rst |
-| DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/spine_balance.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks); **top OPEN, not signed off** (slack open, 28 checks pass) | runs/signoff.csv, signoff/pending, runs/hold_margin.rst |
+| hold buffers | under 10% of cell area | lane 4.09%, 3.67% over the top with four lanes | `scripts/cell_shares.py`, runs/scan_link_margin.rst |
+| flat timing at SS and FF with parasitics | no violation | setup +10.5 ps at SS, hold +2.4 ps at FF (both inside a lane), +20.4 ps spine to lane at FF, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/scan_link_margin.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/scan_link_margin.rst |
+| slew at sign-off | at most 320 ps at SS | passes at both levels (top worst 315.3 ps, lane 278.4 ps) | `signoff run`, runs/scan_link_margin.rst |
+| DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/scan_link_margin.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks), **top PASS** (29 checks) | runs/signoff.csv, runs/scan_link_margin.rst |
 
 Using it
 --------
@@ -94,8 +96,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, 
 lane through placement with the floorplan and scan check, `signoff run --early` on
 the placed lane and on the top's netlist, the four-state reset simulation, and
 every own check against the bad input that it must fail. It passed in a clean
-clone at commit 645e241 in 19 minutes, beside the top's sign-off run (at 1adb232
-in 17).
+clone at commit 4aaaff3 in 23 minutes, at low priority beside the top's detailed
+route (at 645e241 in 19, at 1adb232 in 17).
 
 The lane bench (`tb/vpu_lane_tb.sv`) drives the lane's own ports and counts for
 the lane's mutants and coverage. It checks the multiplier, the cross-lane source,
@@ -123,10 +125,11 @@ lane's outline and pins; its tree brings the spine's registers to the tap arriva
 plus the routed lane's mean register latency (`make LEVEL=vpu_top htree-estimate`
 sets the tree stage's estimate of the H-tree beside the routed figures). Port buffers into scan data pins, clock sinks on branch nets and
 slew are repaired before the detailed route (`flow/eco_rules.tcl`); at the top the
-registers that capture the lanes' outputs get a 13 ps larger hold margin there,
+registers that capture the lanes' outputs, and scan data inputs whose capture
+clock comes over 20 ps after their launch, get a 13 ps larger hold margin there,
 and slew is repaired once more with M7's extracted capacitance
 (`flow/route_global_top.tcl`, `scripts/layer_capacitance.py`,
-runs/hold_margin.rst). So both levels
+runs/hold_margin.rst, runs/scan_link_margin.rst). So both levels
 finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
 OpenROAD (runs/lane_eco.rst; on the top it broke 10,220 nets and crashed,
