@@ -8,7 +8,8 @@ south edge, at the spine's foot, where the host core abuts the west half and the
 modem's DMA switch the east half. Supply enters from bumps through pins on M9.
 
 This note gives what chip integration needs for release 1.0 of the block. The
-views are built by ``make handoff`` from the release commit, see the README. Both
+views are built by ``make handoff`` from the release commit, tagged ``v1.0``,
+whose manifest names it; see the README. Both
 levels are signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane`` and
 ``vpu_top`` (runs/scan_link_margin.rst). The items that stay open stand in
 signoff/pending, and those that touch integration are listed at the end.

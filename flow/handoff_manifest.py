@@ -51,9 +51,9 @@ def main():
     # CONSISTENCY
     # The lane's views must come from its final database, the top must have been linked with
     # this very abstract (the one abstract from placement to hand-off) and finished with this
-    # lane's GDS. The top's tree and repairs were timed against the globally routed lane's views, and
-    # sign-off against these routed ones: the manifest says so, since there is no ECO stage in
-    # the chain that reads them.
+    # lane's GDS. The top's tree, repairs and sign-off were timed against these routed views
+    # (make views from the lane's 6_final.odb, LANE_VIEW_STAGE), its placement against the
+    # placed lane's: the manifest says so.
     lane_db = sha256(f"{lane}/6_final.odb")
     if stamped(f"{lane}/views.hash", f"{lane}/6_final.odb") != lane_db:
         sys.exit("handoff_manifest: the lane's views were not written from its 6_final.odb")
@@ -68,8 +68,8 @@ def main():
                              text=True).stdout.strip()
     lines = [f"# Hand-off views of commit {commit or 'unknown'}"
              + (", work tree with uncommitted changes" if changed else ""),
-             "# The top was placed against the placed lane's timing views and clocked, repaired and",
-             "# routed against the globally routed lane's; its sign-off read the routed lane's views below.",
+             "# The top was placed against the placed lane's timing views, and clocked, repaired,",
+             "# routed and signed off against the routed lane's views below.",
              "# view  source database sha256  made from"]
     for level in ("vpu_lane", "vpu_top"):
         database = f"{flow}/{level}/6_final.odb"

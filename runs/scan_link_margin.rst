@@ -170,10 +170,29 @@ Flat timing's worst setup now lies inside a lane (``u_lane0/lc_ex_mid[10]`` to
 (+15.5 ps); its worst hold, +2.4 ps, is the lane's own +2.6 ps path less 0.2 ps
 in the flat netlist.
 
+Release runs and hand-off
+-------------------------
+
+``signoff run signoff/vpu_lane.toml --release -j 3`` and ``signoff run
+signoff/vpu_top.toml --release -j 11``, each with its own ``--out`` under
+``build/signoff_release``, in the clean clone at 102bd2d on this build (the lane
+beside the top's recorded run, the top after it): **SIGNOFF PASS vpu_lane**, 29
+checks, and **SIGNOFF PASS vpu_top**, 30 checks, the record check passing at both
+levels against runs/signoff.csv (excerpts in runs/excerpts/release_lane.txt and
+runs/excerpts/release_top.txt). The commits after 102bd2d change records, and
+the hand-off manifest's wording, only.
+
+``make handoff THREADS=8`` in a clean clone on this build wrote the 22 views that
+``build/handoff/manifest.txt`` lists. Its header said that the top's tree and
+repairs were timed against the globally routed lane's views; the Makefile makes
+them from the lane's ``6_final.odb`` (``LANE_VIEW_STAGE``), so the header and
+its comment in ``flow/handoff_manifest.py`` now say the routed lane's.
+
 What is left
 ------------
 
-Both levels give SIGNOFF PASS and the own checks pass. Open still:
+Both levels give SIGNOFF PASS, also with ``--release``, and the own checks pass.
+Open still:
 ``drc_full`` in signoff/pending (the platform's deck over every window has not run
 to an end; sign-off's drc on its sample of windows passes), the ECO stage's route
 step, which still crashes on this OpenROAD (the build needed no ECO), and the two

@@ -23,9 +23,11 @@ Runs and their records are in [runs/](runs/runs.rst).
 for `vpu_top`** (recorded runs in a clean clone: the lane at 5b9a406, the top at
 102bd2d, whose flow is that of 4aaaff3; runs/scan_link_margin.rst). The own
 scripts pass on the same build: flat timing at SS and FF, the clock tree, the cell
-shares, scan shift and the four-state reset. What stays open is in
-signoff/pending: the platform's DRC deck over every window of both GDS files has
-not run to an end (sign-off's drc on its sample of windows passes).
+shares, scan shift and the four-state reset. `signoff run --release` passes on
+both levels too, and release 1.0 is tagged `v1.0` on the commit that carries these
+records. What stays open is in signoff/pending: the platform's DRC deck over every
+window of both GDS files has not run to an end (sign-off's drc on its sample of
+windows passes).
 
 The lane did not route at its first RTL freeze (18a7702,
 runs/lane_congestion.rst), where 41% of its wire was the forward network
