@@ -250,12 +250,15 @@ every grant, which is not committed.
        rtl/vpu_seq.sv), so it waits only for writes accepted up to two cycles
        before then.
      - low
-     - Open. Both give what doc/interface.rst promises (writes accepted no
-       later than the barrier's own cycle on ``cp_req``), and the interface
-       leaves the later window unsettled. Taken literally, the plan's rule
-       lets a steady stream of DMA writes hold the barrier for ever.
+     - Closed by one rule in doc/plan.rst (VBARRIER) and doc/interface.rst
+       (VBARRIER and DMA): the barrier covers the DMA writes accepted up to the
+       cycle in which it is accepted on ``cp_req``, and a write accepted after
+       that cycle may or may not be in memory before the response. The RTL
+       keeps it, and a steady stream of later DMA writes cannot hold the
+       barrier, since the RTL counts the writes once, when the barrier
+       reaches the head register.
      - bench runs ``test=backpressure`` and ``test=random`` for writes before
-       the barrier; the window itself is not tested
+       the barrier; the later window allows either outcome and has no test
    * - I6
      - doc/plan.rst (Memory ordering) keeps a store unfinished until its last
        row is written in the macro. The RTL retires a memory instruction at

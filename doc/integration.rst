@@ -462,11 +462,17 @@ with no hold check.
 * ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 40 ns, with
   ``clk`` and ``ring_clk`` running (doc/plan.rst, Resets).
 * ``ring_rst_n`` must stay low for at least four ``ring_clk`` cycles, with
-  ``ring_clk`` running.
+  ``ring_clk`` running. If a ring reset abandons a core-domain access, ``clk``
+  must have run at more than twice the ``ring_clk`` frequency from that access's
+  frame until one ``ring_clk`` cycle after ``ring_rst_n`` rises
+  (doc/interface.rst, Ring reset).
+* Outside these limits either clock may stop or run slow; a core-domain ring
+  access then waits for ``clk``.
 * ``ring_in_node`` must be stable whenever ``ring_rst_n`` is high.
 * ``test_mode`` and ``scan_en`` are 0 in mission mode. ``test_mode`` at 1 opens
   every clock gate and bypasses both reset synchronizers, so the tester drives
-  the resets directly.
+  the resets directly. With ``test_mode`` at 1 only scan shift and capture are
+  defined.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +483,8 @@ with no hold check.
      - ring reset (``ring_rst_n``)
    * - ``cp_req_ready``, ``dma_req_ready``
      - 0 from the fourth ``clk`` edge after ``rst_n`` falls at the latest. They
-       rise within 16 ``clk`` cycles after ``rst_n`` rises, and the first cycle
-       with ready at 1 is served normally.
+       rise together within 16 ``clk`` cycles after ``rst_n`` rises, and the
+       first cycle with ready at 1 is served normally.
      - not affected
    * - ``cp_rsp_valid``, ``dma_rsp_valid``
      - 0 from the same edge, and pending responses and read data are lost
@@ -566,8 +572,9 @@ by one ``clk`` period, with no hold check.
 
 The lane's budget is one set for all four instances, against the lane's own mean
 register arrival. Inputs arrive between 25 and 750 ps, registered outputs leave
-by 625 ps, and the unregistered ``bank_rdata`` by 700 ps. It concerns the chip
-only through the block's own timing.
+by 625 ps (an output delay of 625 ps), and the unregistered ``bank_rdata`` by
+550 ps (an output delay of 700 ps). It concerns the chip only through the
+block's own timing.
 
 
 Corners and derates

@@ -145,7 +145,8 @@ Ports of vpu_top
      - in
      - 1
      - static
-     - 1 opens every clock gate and bypasses the reset synchronizers
+     - 1 opens every clock gate and bypasses the reset synchronizers. With
+       ``test_mode`` at 1 only scan shift and capture are defined.
    * - ``scan_en``
      - in
      - 1
@@ -164,6 +165,17 @@ Ports of vpu_top
 
 In mission mode ``test_mode`` and ``scan_en`` are 0. A data output (``cp_rsp_data``,
 ``dma_rsp_rdata``, ``ring_out_data``) carries no meaning while its valid is 0.
+
+Clocks
+~~~~~~
+
+``clk`` runs at up to 800 MHz and ``ring_clk`` at up to 100 MHz, with no phase or
+frequency relation between them. ``clk`` must run while ``rst_n`` is low and
+``ring_clk`` while either reset is low (`Core reset`_, `Ring reset`_), and a ring
+reset that abandons a core-domain access sets a limit on ``clk`` (`Ring reset`_).
+Outside these limits either clock may stop or run slow. A core-domain ring access
+then waits for ``clk``, and is answered once ``clk`` has run long enough to serve
+it.
 
 
 Transfers
@@ -289,9 +301,10 @@ A taken frame is answered by a response frame with kind 3, the same node and
 address, the error flag, and as data the read data, the data written, or 0 on
 an error. A ring-domain access, and a core-domain access that finds the core in
 reset, is answered on ``ring_out`` at most three ``ring_clk`` cycles after its
-frame was on ``ring_in``. A core-domain access is answered within 12
-``ring_clk`` cycles while ``clk`` runs at full speed. Frames that meet at the
-unit are in `Ring frames`_.
+frame was on ``ring_in``. An access to any other address, and a refused write, is
+answered within three ``ring_clk`` cycles as well. A core-domain access is
+answered within 12 ``ring_clk`` cycles while ``clk`` runs at full speed. Frames
+that meet at the unit are in `Ring frames`_.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -460,10 +473,8 @@ Software orders DMA and vector accesses with VBARRIER.
      - in memory before the barrier's response, and seen by every vector
        instruction after the barrier
    * - DMA write accepted after that cycle and before the barrier's response
-     - not settled. doc/plan.rst (VBARRIER) counts the writes accepted before
-       the barrier starts, and the RTL those accepted before the barrier
-       reaches the sequencer. A testbench must not depend on either until the
-       two agree.
+     - free: it may or may not be in memory before the response, and a
+       testbench must accept either
    * - vector store before a barrier, DMA read accepted after the host has
        taken the barrier's response
      - the read returns the stored data
@@ -557,6 +568,8 @@ An access is in progress from its frame until its response is driven.
        Only a master that breaks the one-frame rule can cause this.
    * - overrun in the cycle in which a write to RSTATUS clears OVERRUN
      - OVERRUN stays set
+   * - frame for this unit while a read of RSTATUS is in progress
+     - the read does not show the OVERRUN that it sets
 
 
 Resets
@@ -608,9 +621,10 @@ instruction or DMA request transferred before the port enable clears may be lost
 in part or in full. Vector registers and data memory keep contents that are
 undefined for software.
 
-After ``rst_n`` rises, ``cp_req_ready`` and ``dma_req_ready`` rise within 16 ``clk``
-cycles. The reset ends in the first cycle in which they are 1, and a transfer in
-that cycle is served normally with the reset values of the programmer's model.
+After ``rst_n`` rises, ``cp_req_ready`` and ``dma_req_ready`` rise together within
+16 ``clk`` cycles. The reset ends in the first cycle in which they are 1, and a
+transfer in that cycle is served normally with the reset values of the
+programmer's model.
 
 Ring reset
 ~~~~~~~~~~
@@ -627,6 +641,10 @@ A core-domain access in progress when the ring reset asserts is abandoned withou
 a response. Its write may or may not reach CSCRATCH. The next core-domain access
 waits until the core has dropped the old acknowledge, so it is never answered by
 it.
+
+If a ring reset abandons a core-domain access, ``clk`` must have run at more than
+twice the ``ring_clk`` frequency from that access's frame until one ``ring_clk``
+cycle after ``ring_rst_n`` rises.
 
 ``ring_in_node`` must be stable whenever ``ring_rst_n`` is high.
 
@@ -688,7 +706,9 @@ budgets and the crossing timing are in doc/plan.rst.
      - per pipe ``p``: ``ex_valid``, ``ex_op[4:0]``, ``ex_slot[2:0]``,
        ``ex_fw1[3:0]``, ``ex_fw2[3:0]``, ``ex_vx``, ``ex_scalar[15:0]``,
        ``ex_me``, ``ex_mid[2:0]``, ``ex_md[2:0]``, ``ex_beat[2:0]``,
-       ``ex_vlast[2:0]``, ``ex_merge``, and ``hold_ld``
+       ``ex_vlast[2:0]``, ``ex_merge``, and ``hold_ld``. ``hold_ld`` loads
+       ``H[p]`` from ``X[p]``. ``ex_vx`` makes the second operand ``ex_scalar``
+       in both elements.
      - 196
      - LC register
    * - load write control
@@ -700,7 +720,9 @@ budgets and the crossing timing are in doc/plan.rst.
    * - permute write control
      - in
      - ``pmw_slot[2:0]``, ``pmw_merge``, ``pmw_me``,
-       ``pmw_mid[2:0]``, ``pmw_beat[2:0]``, ``pmw_vlast[2:0]``
+       ``pmw_mid[2:0]``, ``pmw_beat[2:0]``, ``pmw_vlast[2:0]``. ``pmw_slot``
+       names a slot of MUL1's operand queue, which holds the permute row's
+       old row.
      - 14
      - LC register
    * - data memory request
@@ -744,12 +766,10 @@ budgets and the crossing timing are in doc/plan.rst.
      - 847
      -
 
-The encoding of the command fields (lane op codes and source codes) belongs to
-``rtl/vpu_lane_pkg.sv``. A source code names the row that an operand or a bank
-write takes. The operand codes ``ex_fw1`` and ``ex_fw2`` use the queue slot,
-``X0`` to ``X3``, ``LD0`` and ``LD1``, and the old row of a merged beat always
-comes from the queue slot. The write code ``wr_src`` uses every row but the
-queue slot.
+A source code names the row that an operand or a bank write takes. The operand
+codes ``ex_fw1`` and ``ex_fw2`` use the queue slot, ``X0`` to ``X3``, ``LD0`` and
+``LD1``, and the old row of a merged beat always comes from the queue slot. The
+write code ``wr_src`` uses every row but the queue slot.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +816,137 @@ and, with ``me`` set, when its bit of mask ``m[mid]`` for this beat is set. With
 ``merge`` set, a disabled element keeps the register's old value. Without it,
 every element of the row is written. The ``ex_``, ``ldw_`` and ``pmw_`` groups
 use these fields alike.
+
+Lane operations
+~~~~~~~~~~~~~~~
+
+A beat executes in the cycle in which its command is in the lane's command
+register (LC). Its first operand ``a`` is the row that ``ex_fw1`` names, and its
+second source is the row that ``ex_fw2`` names. The second operand ``b`` is the
+second source, or ``ex_scalar`` in both elements when ``ex_vx`` is 1. Each
+operation acts on the lane's two 16-bit elements, ``e`` = 0 and 1, on their own.
+A result row goes to ``X[p]`` under the element enables and ``ex_merge``; a mask
+bit (except by code 17) or an accumulator element is written only in an enabled
+element. ``ex_scalar`` also carries the select pattern of code 13 and the
+read-out shift of code 22. The lane does not use it otherwise: the permute
+pattern stays in the spine's permute unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 70
+
+   * - code
+     - name
+     - pipes
+     - effect in element ``e``
+   * - 1
+     - ADD
+     - any
+     - ``X = a + b``, wrapping
+   * - 2
+     - SUB
+     - any
+     - ``X = a - b``, wrapping
+   * - 3
+     - ADDS
+     - any
+     - ``X = sat16(a + b)``
+   * - 4
+     - SUBS
+     - any
+     - ``X = sat16(a - b)``
+   * - 5, 6, 7
+     - AND, OR, XOR
+     - any
+     - bitwise AND, OR and XOR of ``a`` and ``b``
+   * - 8, 9
+     - MIN, MAX
+     - any
+     - signed minimum and maximum of ``a`` and ``b``
+   * - 10
+     - SLL
+     - any
+     - ``X = a << b[3:0]``
+   * - 11
+     - SRA
+     - any
+     - ``X = a >>> b[3:0]``, arithmetic
+   * - 12
+     - MV
+     - any
+     - ``X = b``
+   * - 13
+     - SEL
+     - any
+     - with ``c = ex_scalar[4*lane_id+2e+1 : 4*lane_id+2e]``, ``X`` takes
+       element ``c[0]`` of the second source if ``c[1]`` is 1, else of ``a``.
+       ``ex_vx`` has no effect.
+   * - 14, 15, 16
+     - CMPEQ, CMPLT, CMPLE
+     - any
+     - bit ``{ex_beat, e}`` of the lane's 16 bits of ``m[ex_md]`` is
+       ``a == b``, ``a < b`` or ``a <= b``, signed
+   * - 17
+     - MSET
+     - any
+     - all 16 of the lane's bits of ``m[ex_md]`` set, whatever the enables
+       and ``ex_beat``
+   * - 18
+     - MUL
+     - MUL0, MUL1
+     - ``X = sat16((a * b + 2**14) >>> 15)``, one cycle later than an ALU
+       result
+   * - 19
+     - MULLO
+     - MUL0, MUL1
+     - ``X`` = low 16 bits of ``a * b``, one cycle later than an ALU result
+   * - 20
+     - MAC
+     - MUL0, MUL1
+     - the pipe's accumulator (``acc0`` in MUL0, ``acc1`` in MUL1), row
+       ``ex_beat``: ``acc = sat40(acc + a * b)``, written at the end of the
+       cycle after the beat executes
+   * - 21
+     - MACZ
+     - MUL0, MUL1
+     - as MAC, with ``acc = a * b`` sign-extended to 40 bits
+   * - 22
+     - ACCRD
+     - MUL0, MUL1
+     - with ``sh = min(ex_scalar[5:0], 39)``, ``X = sat16((acc + (sh > 0 ?
+       2**(sh-1) : 0)) >>> sh)`` of the pipe's accumulator, row ``ex_beat``,
+       one cycle later than an ALU result. It reads the row as every earlier
+       MAC and MACZ of the pipe leaves it.
+   * - 23
+     - store beat
+     - LS0, LS1
+     - ``st_data`` takes ``a`` and ``st_en`` the element enables, on
+       ``st_data0`` and ``st_en0`` for LS0 and ``st_data1`` and ``st_en1`` for
+       LS1
+   * - 24
+     - index beat
+     - LS0, LS1
+     - as the store beat, with ``st_data`` from the second source. ``ex_vx``
+       has no effect.
+   * - 25
+     - cross-lane source beat
+     - MUL1
+     - ``xs_data = {second source, a}``, ``xs_en`` takes the element enables
+       and ``xs_mask`` bits ``2*ex_beat+1`` and ``2*ex_beat`` of the lane's 16
+       bits of ``m[ex_mid]``, whatever ``ex_me``
+
+``sat16`` and ``sat40`` clamp as in doc/plan.rst (Instruction word), and products
+are signed 16 by 16 bit products. An ALU result (codes 1 to 13) is in ``X[p]`` in
+the cycle after its beat executes. A result of codes 18, 19 and 22 is in ``X[p]``
+one cycle later, and in the cycle in which it is written it takes ``X[p]`` ahead
+of any beat that the pipe executes then, so the spine sends no ALU beat to the
+pipe in the cycle after such a beat. Codes 14 to 17 and 20 to 25 leave ``X[p]``
+undefined. The spine never sends code 0, codes 26 to 31, codes 18 to 22 outside
+MUL0 and MUL1, codes 23 and 24 outside LS0 and LS1, or code 25 outside MUL1.
+
+``st_data``, ``st_en``, ``xs_data``, ``xs_en`` and ``xs_mask`` leave from flops in
+the cycle after their beat executes, and hold their values until the next beat
+that loads them.
 
 Lane reset
 ~~~~~~~~~~

@@ -132,11 +132,12 @@ Instruction word
      -
      - ignored
 
-Operand 2 is ``op2[i] = vx ? scalar[15:0] : vs2[i]``. ``sat16`` clamps to
-[-32768, 32767] and ``sat40`` clamps to [-2^39, 2^39 - 1]. Shifts take their
-amount from ``op2[3:0]``. Products are signed 16 by 16 bit products of 32 bits.
-Every memory instruction takes its byte base address from ``scalar[14:0]``.
-Fields that an instruction does not use are ignored.
+Operand 2 is ``op2[i] = vx ? scalar[15:0] : vs2[i]``. VLDX, VSTX and VPERM
+ignore ``vx``. ``sat16`` clamps to [-32768, 32767] and ``sat40`` clamps to
+[-2^39, 2^39 - 1]. Shifts take their amount from ``op2[3:0]``. Products are
+signed 16 by 16 bit products of 32 bits. Every memory instruction takes its byte
+base address from ``scalar[14:0]``. Fields that an instruction does not use are
+ignored.
 
 
 Instruction set
@@ -166,7 +167,8 @@ Results hold for every enabled element ``i`` unless the table says otherwise.
      - none
      - response 0, given once every older instruction has done all its
        register, mask, accumulator and memory writes and every DMA write
-       accepted before the barrier started is in memory
+       accepted up to the cycle in which the barrier is accepted on
+       ``cp_req`` is in memory
    * - 0x03
      - VMSET
      - any
@@ -408,7 +410,7 @@ in which it sends a dependent beat.
    * - VMUL, VMULLO, VACCRD
      - 2
      - forwarded from ``X[p]``
-   * - load
+   * - unit-stride load
      - 4, at most 8
      - forwarded from ``LD0`` or ``LD1`` in the cycle of the load row's write,
        no data memory bank conflict, no other pipe at the dependent beat's
@@ -748,6 +750,10 @@ mask. Such a pair is outside the bound.
 A dependent beat whose first and second sources are both the loaded row
 (``vmul v2,v1,v1``) takes both from ``LDq``.
 
+Strided and indexed loads are not bounded. A beat of one reads the data memory
+one row at a time, once for each row that its elements fall in, so its time
+follows the addresses. The latency run measures unit-stride loads only.
+
 
 Data memory
 -----------
@@ -843,11 +849,11 @@ VBARRIER
 ~~~~~~~~
 
 VBARRIER starts only when every older instruction has completed and every DMA
-write accepted before the barrier started is in memory. Its response follows at
-once. Every DMA write accepted up to the cycle in which the barrier is accepted on
-``cp_req`` falls inside this set. DMA reads are not waited for. Since accepted
-DMA writes never wait for ``dma_rsp_ready``, a barrier completes while the DMA
-switch holds read responses back.
+write accepted up to the cycle in which the barrier is accepted on ``cp_req`` is
+in memory. Its response follows at once. A DMA write accepted after that cycle
+may or may not be in memory before the response. DMA reads are not waited for.
+Since accepted DMA writes never wait for ``dma_rsp_ready``, a barrier completes
+while the DMA switch holds read responses back.
 
 
 Resets
@@ -920,6 +926,12 @@ three rules for this.
   late. After a ring reset the ring side starts a new access only once it sees the
   acknowledge low.
 
+A request that a ring reset abandons stays in the core side's synchronizer, and
+the core side serves it with the address, write flag and data that the ring
+side's access registers hold then. A frame that reaches the unit during or after
+the reset loads those registers, so doc/interface.rst (Ring reset) requires
+``clk`` to run fast enough to serve the request first.
+
 An access in progress when the core reset asserts ends in one of two ways. If the
 ring side saw the acknowledge before the flag, it returns the sampled data with
 error 0. Otherwise it completes on the flag with data 0 and error 1.
@@ -948,7 +960,9 @@ has a 10 ns period. ``ring_clk`` has a 10 ns period in every mode.
 The RTL ties every ``scan_out`` to 0, and the flow replaces the flops and stitches
 the chains. No chain ends on the first stage of a synchronizer. ``test_mode``
 opens every clock gate and bypasses the reset synchronizers, so the tester drives
-the resets directly.
+the resets directly. With ``test_mode`` at 1 only scan shift and capture are
+defined: a register that holds its value only through its clock gate then loads
+in every cycle.
 
 Clock gates are ``vpu_icg`` wrappers around ICGx1_ASAP7_75t_R, with ``SE`` driven
 by ``test_mode`` or the reset force. There is one gate per pipe and per register

@@ -114,13 +114,13 @@ reason = "port enable level, taken into ring_clk by the two-flop vpu_sync2 u_cor
 scheme = "qualified"
 from = ["u_ring.access_write", "u_ring.access_data"]
 to = ["u_ring_core.cscratch"]
-reason = "write flag and write data are held while core_req is high, and cscratch loads only on start, which follows u_req_sync"
+reason = "write flag and write data are held while core_req is high, and cscratch loads only on start, which follows u_req_sync; across a ring reset that abandons an access they stay held only under the clock limit of the interface (Ring reset: clk above twice ring_clk from the frame until one ring_clk cycle after release), since a later frame reloads them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.access_addr"]
 to = ["u_ring_core.core_rdata"]
-reason = "address is held while core_req is high, and the read hold register loads only on start, which follows u_req_sync"
+reason = "address is held while core_req is high, and the read hold register loads only on start, which follows u_req_sync; across a ring reset that abandons an access it stays held only under the clock limit of the interface (Ring reset: clk above twice ring_clk from the frame until one ring_clk cycle after release), since a later frame reloads it"
 
 [[crossing]]
 scheme = "qualified"

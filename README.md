@@ -59,7 +59,7 @@ empty `build/`; the lane's flow unchanged since fec57a7).
 | --- | --- | --- | --- |
 | MACs per cycle, VMAC.vx on both multiply pipes | at least 16 | 16 | bench `test=workload`, 3f22104 |
 | load bits per cycle, unit-stride loads on both LS pipes | at least 256 | 256 | bench `test=workload`, 3f22104 |
-| load use, any bank to any lane, no conflict | at most 8 cycles | 4 (5 for an unaligned first beat; two masked consumers of one load sharing a write bank reach 9, outside the bound by review row L1) | bench `test=latency`, 3f22104 |
+| load use, any bank to any lane, no conflict | at most 8 cycles | 4 (5 for an unaligned first beat; two masked consumers of one load sharing a write bank reach 9, outside the bound by review row L1); unit-stride loads only, strided and indexed loads are not bounded (doc/plan.rst, Load steps) and were not measured | bench `test=latency`, 3f22104 |
 | ALU use, forwarded in the lane | at most 1 cycle | 1 | bench `test=latency`, 3f22104 |
 | DMA wait under a one-bank vector stream | 16 cycles plus a read-modify-write | 17 | bench `test=dma`, 3f22104 |
 | line and branch coverage | at least 90% each | top 100% and 99.85% (one branch needs `test_mode`), lane 100% and 100% | `signoff run --only coverage`, CI at 405b775 |
