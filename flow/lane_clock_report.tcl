@@ -8,20 +8,20 @@ set_cmd_units -time ps
 # The SDC picks the register nearest the mean as its ports' reference, so wires come first. They
 # are read again after the SDC, whose output loads a session times wrongly until then. Without a
 # SPEF the wires are estimated as the flow does, with clock nets on M5, or taken from the global
-# route when GUIDES names its guides.
+# route stored in the database when GLOBAL_ROUTE is 1.
 proc read_wires {} {
   global parasitics
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics $::env(SPEF)
-  } elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
-    # The global router's wires, from the guides of the global route stage
-    if {![info exists ::guides_read]} {
-      read_guides $::env(GUIDES)
-      set ::guides_read 1
+  } elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) eq "1"} {
+    # The router's wires as the global route stage stored them. read_guides would put the guides
+    # in their place, which the estimate cannot use (GRT-0008).
+    if {![grt::have_routes]} {
+      error "lane_clock: $::env(CLOCK_DB) holds no global route"
     }
     estimate_parasitics -global_routing
-    set parasitics "global route, $::env(GUIDES)"
+    set parasitics "global route stored in $::env(CLOCK_DB)"
   } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

@@ -17,8 +17,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match *6_final.odb $::env(DB_IN)]} {
   read_spef $::env(B)/6_final.spef
 } elseif {[string match *5_1_grt.odb $::env(DB_IN)]} {
+  # The global route stage stores its routes in the database. read_guides would put the guides in
+  # their place, which the estimate cannot use (GRT-0008).
   set_wire_rc -clock -layer M5
-  read_guides [file rootname $::env(DB_IN)].guide
+  if {![grt::have_routes]} {
+    error "views: $::env(DB_IN) holds no global route"
+  }
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5

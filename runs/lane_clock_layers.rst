@@ -18,6 +18,16 @@ after the load (6 threads, the same script otherwise, in a scratch folder). The
 figures are ``flow/lane_clock_report.tcl`` at SS with ``GUIDES`` set, that is with
 the router's wires (``estimate_parasitics -global_routing``).
 
+Correction, found later: the script then called ``read_guides`` on the stage's
+guide file before ``estimate_parasitics -global_routing``. OpenROAD warns that
+parasitics cannot be estimated from read guides (GRT-0008), and the database
+already holds the stage's routes. On the lane's ``5_1_grt.odb`` of the build of
+runs/release_1_1.rst, a scratch OpenROAD session at SS (the slow libraries and
+the lane's SDC, not committed) read worst setup 25.8 ps from the stored routes,
+as the stage reports, and 21.5 ps after ``read_guides``. The figures below are
+therefore not exactly the router's wires. The script now takes the stored
+routes (``GLOBAL_ROUTE=1``) and stops when the database has none.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
