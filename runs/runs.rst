@@ -454,6 +454,15 @@ Overflow is the global router's. DRC is not counted before detailed routing.
      - 0
      - 0 (sampled windows), 0 routing markers
      - 8,702 um2 cells; 1,726 hold buffers at the tree, 756 at global route; 9 router passes, 46 min; no slew pin over
+   * - both levels again on an empty build for release 1.1 (0e17745, runs/release_1_1.rst)
+     - 3f22104
+     - GDS, sign-off runs recorded and with ``--release``, SIGNOFF PASS
+     - lane +8.5, top +15.5
+     - 0
+     - lane +2.6, top +4.9
+     - 0
+     - 0 (sampled windows), 0 routing markers
+     - every figure as in the two rows above; lane 8 router passes, 33 min; top 9, 45 min
 
 "Design area" is OpenROAD's ``report_design_area``, which counts the macros (for
 the top, the four lanes) together with the cells; the utilization is that area
@@ -522,3 +531,6 @@ Records:
   hold at the top, the measure that finds such links at global route, both
   levels rebuilt from an empty build, and the sign-off runs (SIGNOFF PASS at both
   levels) and own checks.
+* `release_1_1.rst <release_1_1.rst>`_: the specification's additions of release
+  1.1, both levels rebuilt from an empty build with the same figures, and their
+  sign-off runs, own checks and release runs.

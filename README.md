@@ -20,12 +20,13 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 Runs and their records are in [runs/](runs/runs.rst).
 
 **Both levels are signed off: `signoff run` gives SIGNOFF PASS for `vpu_lane` and
-for `vpu_top`** (recorded runs in a clean clone: the lane at 5b9a406, the top at
-102bd2d, whose flow is that of 4aaaff3; runs/scan_link_margin.rst). The own
-scripts pass on the same build: flat timing at SS and FF, the clock tree, the cell
-shares, scan shift and the four-state reset. `signoff run --release` passes on
-both levels too, and release 1.0 is tagged `v1.0` on the commit that carries these
-records. What stays open is in signoff/pending: the platform's DRC deck over every
+for `vpu_top`** (recorded runs in a clean clone at 0e17745, on both levels built
+again from an empty `build/`, runs/release_1_1.rst; every figure as in the build of
+runs/scan_link_margin.rst). The own scripts pass on the same build: flat timing at
+SS and FF, the clock tree, the cell shares, scan shift and the four-state reset.
+`signoff run --release` passes on both levels too, and release 1.1 is tagged
+`v1.1` on the commit that carries these records (1.0, `v1.0`, had the same layout
+and an earlier specification). What stays open is in signoff/pending: the platform's DRC deck over every
 window of both GDS files has not run to an end (sign-off's drc on its sample of
 windows passes).
 
@@ -53,7 +54,8 @@ Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
 sign-off timing. Routed and sign-off figures are from the build of
 runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3, both levels built from an
-empty `build/`; the lane's flow unchanged since fec57a7).
+empty `build/`; the lane's flow unchanged since fec57a7), which the build of
+runs/release_1_1.rst (0e17745) repeated with the same figures.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -85,7 +87,7 @@ empty `build/`; the lane's flow unchanged since fec57a7).
 | scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/scan_link_margin.rst |
 | slew at sign-off | at most 320 ps at SS | passes at both levels (top worst 315.3 ps, lane 278.4 ps) | `signoff run`, runs/scan_link_margin.rst |
 | DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/scan_link_margin.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks), **top PASS** (29 checks) | runs/signoff.csv, runs/scan_link_margin.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks), **top PASS** (29 checks); with `--release` 29 and 30 | runs/signoff.csv, runs/release_1_1.rst |
 
 Using it
 --------
