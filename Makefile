@@ -178,9 +178,11 @@ $(B)/ir_VDD.csv: $(B)/ir.hash
 # GLOBAL ROUTE AND REPAIR OF THE BUILT TREE
 # The top is repaired on the router's wires as well, by its own script around the shared one.
 GRT_STAGE := flow/route_global$(if $(filter vpu_top,$(LEVEL)),_top).tcl
+# The top's repairs also time the shift-mode paths that func leaves out.
+SHIFT_PATHS := $(if $(filter vpu_top,$(LEVEL)),flow/shift_paths_top.tcl)
 
 $(B)/grt.hash: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route_global.tcl flow/eco_rules.tcl $(filter-out flow/route_global.tcl,$(GRT_STAGE)) $(TIMING_INPUTS)
+	@$(STAMP) $@ $< flow/route_global.tcl flow/eco_rules.tcl $(filter-out flow/route_global.tcl,$(GRT_STAGE)) $(SHIFT_PATHS) $(TIMING_INPUTS)
 
 $(B)/5_1_grt.odb: $(B)/grt.hash
 	DB_IN=$(B)/4_cts.odb DB_OUT=$@ STAGE=$(GRT_STAGE) $(OPENROAD) -log $(B)/5_1_grt.log flow/run.tcl
@@ -213,7 +215,7 @@ ROUTED_LANE_LIBS := $(LANE_B)/vpu_lane_slow.lib $(LANE_B)/vpu_lane_fast.lib
 ECO_LEVEL_INPUTS := $(if $(filter vpu_top,$(LEVEL)),$(LANE_B)/vpu_lane.lef $(EARLY_B)/vpu_lane.lef $(ROUTED_LANE_LIBS))
 
 $(B)/eco.hash: $(B)/5_route.odb $(ECO_LEVEL_INPUTS) FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_rules.tcl flow/port_buffers.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS))
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_rules.tcl flow/port_buffers.tcl $(SHIFT_PATHS) $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS))
 
 $(B)/5_3_eco_placed.odb: $(B)/eco.hash
 	DB_IN=$(B)/5_route.odb DB_OUT=$@ LEVEL_LIBS="$(if $(filter vpu_top,$(LEVEL)),$(ROUTED_LANE_LIBS))" \
@@ -222,7 +224,7 @@ $(B)/5_3_eco_placed.odb: $(B)/eco.hash
 
 # The changed nets are routed in a step of its own, from the repaired database.
 $(B)/eco_route.hash: $(B)/5_3_eco_placed.odb FORCE
-	@$(STAMP) $@ $< flow/eco_route.tcl $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
+	@$(STAMP) $@ $< flow/eco_route.tcl $(SHIFT_PATHS) $(ECO_LEVEL_INPUTS) $(filter-out $(LEVEL_LIBS),$(TIMING_INPUTS)) \
 	  -- ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
 
 $(B)/5_3_eco.odb: $(B)/eco_route.hash

@@ -53,33 +53,38 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 10 shift on clk and chain 11 on ring_clk; in mission mode they keep the host's budget.
+# Chains 0 to 10 shift on clk and chain 11 on ring_clk. scan_en enables both, so it is timed
+# against each: against clk with the core budget for chains 0 to 10, and against ring_clk with the
+# ring's budget for chain 11, where setup and hold are checked on ring_clk's own edges.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core -max 500 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 560 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[11]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
 
 # RESETS
-# rst_n and ring_rst_n assert asynchronously and enter through their synchronizers. Each is
-# timed from the clock that samples it and bounded by one period of that clock, and has no hold
-# check because it is released long before the synchronizer uses it.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# test_mode passes rst_n and ring_rst_n past their synchronizers straight to the registers that
+# the synchronizers feed in mission mode, so in shift the tester drives them as it drives the
+# scan ports: rst_n with the core budget against clk and ring_rst_n with the ring's against
+# ring_clk, with setup and hold checked.
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
-# ring_clk and clk are asynchronous. Every crossing is a synchronized request, acknowledge or
-# status level, or data held stable by that handshake, so the paths are bounded by one core
-# period to keep the data ahead of its qualifier, and have no hold check.
+# ring_clk and clk are asynchronous. Every crossing between registers is a synchronized request,
+# acknowledge or status level, or data held stable by that handshake, so the paths are bounded by
+# one core period to keep the data ahead of its qualifier, and have no hold check. scan_en, which
+# is timed against both clocks (SCAN PORTS), also crosses here; each of its registers is timed
+# from the delay on its own clock.
 set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

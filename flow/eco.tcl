@@ -22,9 +22,7 @@ if {$level eq "vpu_top" && [file_text $::env(LANE_LEF)] ne [file_text $::env(BUI
   error "eco: $::env(LANE_LEF) differs from $::env(BUILT_LEF), which the top was built with"
 }
 if {$level eq "vpu_top"} {
-  # As at global route (flow/route_global_top.tcl): the ring's scan enables get the shift rate.
-  set period [get_property [get_clocks clk] period]
-  set_max_delay [expr {8 * $period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+  source flow/shift_paths_top.tcl
 }
 
 # EXTRACTED PARASITICS

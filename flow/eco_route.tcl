@@ -6,9 +6,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 if {$::env(LEVEL) eq "vpu_top"} {
-  # As at global route (flow/route_global_top.tcl): the ring's scan enables get the shift rate.
-  set period [get_property [get_clocks clk] period]
-  set_max_delay [expr {8 * $period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+  source flow/shift_paths_top.tcl
 }
 
 detailed_route -output_drc $::env(B)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

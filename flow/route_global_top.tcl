@@ -6,12 +6,7 @@
 # u_seq.u_resv.tt_q, u_mem.g_agu[1] element address) and -19.7 ps of hold (runs/top_route.rst).
 source flow/route_global.tcl
 
-# In the flow the scan enable is free, and read_constraints.tcl allows its paths the shift rate
-# of eight core periods. The limit between the clocks overrides that multicycle for the ring's
-# scan enables, so its paths are given the same eight periods here. Neither sign-off mode times
-# them: scan_en is held constant in both.
-set period [get_property [get_clocks clk] period]
-set_max_delay [expr {8 * $period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+source flow/shift_paths_top.tcl
 
 estimate_parasitics -global_routing
 puts "top global route: before repair"

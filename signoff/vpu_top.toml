@@ -31,7 +31,8 @@ lib = { slow = "build/flow/vpu_lane/vpu_lane_slow.lib", fast = "build/flow/vpu_l
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Scan ports take the core port budgets, the ring_clk chain the ring's. Shift mode keeps the
-# functional budgets of every port, and clocks, resets and test pins get the same driver.
+# functional budgets of every port, and clocks, resets and test pins get the same driver. In
+# shift the resets bypass their synchronizers and take the scan budget of their clock.
 [[timing.port]]
 name = "scan_in[11]"
 input_ns = [0.0, 4.0]
@@ -46,6 +47,20 @@ load_ff = 5.0
 name = "scan_*"
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -147,4 +162,4 @@ reason = "asynchronous ring reset, released into ring_clk by the two-flop vpu_rs
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode selects the reset pins past vpu_rst_sync so that the tester drives rst_n and ring_rst_n directly"
+reason = "test_mode selects the reset pins past vpu_rst_sync so that the tester drives rst_n and ring_rst_n directly, timed against clk and ring_clk with setup and hold (constraints/vpu_top_shift.sdc, RESETS)"
