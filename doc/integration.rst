@@ -455,9 +455,11 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain,
 each only its own. Both are active low and asynchronous, and each is released
-into its domain through a two-flop synchronizer inside the block. The constraint
-files time each from the clock that samples it, bounded by that clock's period,
-with no hold check.
+into its domain through a two-flop synchronizer inside the block. In mode
+``func`` the constraint files time each from the clock that samples it, bounded
+by that clock's period, with no hold check. In mode ``shift`` the synchronizers
+are bypassed, and each reset is a tester input with setup and hold checked
+(Port budgets below).
 
 * ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least 40 ns, with
   ``clk`` and ``ring_clk`` running (doc/plan.rst, Resets).
@@ -565,10 +567,18 @@ input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
      - 10000
      - tester
 
-In mode ``shift`` the budgets are the same and ``clk`` has a 10 ns period.
-``rst_n`` and ``ring_rst_n`` have an input delay of 0 and a maximum delay of one
-period of their clock. The crossings between ``clk`` and ``ring_clk`` are bounded
-by one ``clk`` period, with no hold check.
+In mode ``func``, ``rst_n`` and ``ring_rst_n`` have an input delay of 0 and a
+maximum delay of one period of their clock, with no hold check.
+
+In mode ``shift`` the budgets above are the same and ``clk`` has a 10 ns period.
+``test_mode`` passes both resets past their synchronizers, so each takes the
+scan budget of its clock, with setup and hold checked: ``rst_n`` 0 to 500 ps
+against ``clk``, ``ring_rst_n`` 0 to 4000 ps against ``ring_clk``. ``scan_en``
+enables chain 11 too, so it also has a delay of 0 to 4000 ps against
+``ring_clk``, which times its paths into the ``ring_clk`` registers.
+
+In both modes the register crossings between ``clk`` and ``ring_clk`` are
+bounded by one ``clk`` period, with no hold check.
 
 The lane's budget is one set for all four instances, against the lane's own mean
 register arrival. Inputs arrive between 25 and 750 ps, registered outputs leave

@@ -960,8 +960,9 @@ has a 10 ns period. ``ring_clk`` has a 10 ns period in every mode.
 The RTL ties every ``scan_out`` to 0, and the flow replaces the flops and stitches
 the chains. No chain ends on the first stage of a synchronizer. ``test_mode``
 opens every clock gate and bypasses the reset synchronizers, so the tester drives
-the resets directly. With ``test_mode`` at 1 only scan shift and capture are
-defined: a register that holds its value only through its clock gate then loads
+the resets directly; mode ``shift`` times each reset, and ``scan_en`` into the
+``ring_clk`` registers, against the clock it reaches, with setup and hold. With
+``test_mode`` at 1 only scan shift and capture are defined: a register that holds its value only through its clock gate then loads
 in every cycle.
 
 Clock gates are ``vpu_icg`` wrappers around ICGx1_ASAP7_75t_R, with ``SE`` driven
