@@ -77,6 +77,10 @@ fi
 expect port_budgets 1 "line 11: cannot parse" \
   python3 flow/handoff_budgets.py "$OUT"/bad_budgets.rst tests/cases/bad_budgets_vpu_lane_func.sdc
 
+# SHIFT-MODE HOLD EXCERPT
+expect hold_from_ports 1 "line 2: slack 'nan-ish' is not a number" \
+  python3 scripts/hold_from_ports.py tests/cases/bad_hold_from_ports shift rst_n
+
 # WHOLE-DIE DRC
 mkdir -p "$OUT"/drc
 prepare drc_make klayout -b -r tests/cases/bad_drc_gds.py -rd out="$OUT"/drc/bad.gds
