@@ -22,16 +22,16 @@ vpu_top,bench_dma_wait_cycles,17
 vpu_top,bench_load_bits_per_cycle,256
 vpu_top,bench_load_use_cycles,4
 vpu_top,bench_macs_per_cycle,16
-vpu_top,cell_area_um2,8701.8
+vpu_top,cell_area_um2,8702.09
 vpu_top,core_area_um2,87944.7
 vpu_top,die_area_um2,89230.5
-vpu_top,excepted_endpoints,1130
-vpu_top,exceptions,19
-vpu_top,hold_slack_ns,0.00492
+vpu_top,excepted_endpoints,18340
+vpu_top,exceptions,15
+vpu_top,hold_slack_ns,0.004286
 vpu_top,max_delays_ns,11.25
 vpu_top,period_ns,1.25
 vpu_top,power_mw,192.002
-vpu_top,setup_slack_ns,0.015532
+vpu_top,setup_slack_ns,0.00559
 vpu_top,synth_cells,56985
 vpu_top,timed_endpoints,49770
-vpu_top,wire_length_um,668484
+vpu_top,wire_length_um,668691
