@@ -7,11 +7,11 @@ Sifnos-VPU integration
 south edge, at the spine's foot, where the host core abuts the west half and the
 modem's DMA switch the east half. Supply enters from bumps through pins on M9.
 
-This note gives what chip integration needs for release 1.0 of the block. The
-views are built by ``make handoff`` from the release commit, tagged ``v1.0``,
+This note gives what chip integration needs for release 1.2 of the block. The
+views are built by ``make handoff`` from the release commit, tagged ``v1.2``,
 whose manifest names it; see the README. Both
 levels are signed off: ``signoff run`` gives SIGNOFF PASS for ``vpu_lane`` and
-``vpu_top`` (runs/scan_link_margin.rst). The items that stay open stand in
+``vpu_top`` (runs/shift_hold.rst). The items that stay open stand in
 signoff/pending, and those that touch integration are listed at the end.
 
 The lane has 847 partition signals, an outline of 110.592 x 144.720 um, and one
@@ -20,8 +20,10 @@ empty ``build/`` in runs/spine_balance.rst (RTL 3f22104), and the top's tree,
 global route and detailed route again in runs/tap_estimate.rst (flow of 6027c3e),
 and its global route and detailed route on that tree in runs/hold_margin.rst
 (flow of fec57a7). Both levels were built again from an empty ``build/`` in
-runs/scan_link_margin.rst (flow of 4aaaff3, the same tree stage); the clock table
-and the items at the end give that build's figures. Figures that name
+runs/scan_link_margin.rst (flow of 4aaaff3, the same tree stage), and the top's
+global route and detailed route again on that build in runs/shift_hold.rst (flow
+of cc9ef87); the clock table and the items at the end give the figures of that
+last build. Figures that name
 runs/first_signoff.rst or runs/top_eco.rst come from the earlier 866-signal lane
 of 112.320 x 144.720 um and the top built with it, and were not measured again;
 each is marked where it appears.
@@ -396,7 +398,7 @@ port registers lie in a band of 43.1 ps at SS, the worst 23.2 ps from the mean
 (runs/lane_clock.rst).
 
 Every figure in the next table is from the routed build of
-runs/scan_link_margin.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
+runs/shift_hold.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -406,22 +408,22 @@ runs/scan_link_margin.rst (``scripts/clock_tree_report.tcl`` on sign-off's SPEF)
      - SS
      - FF
    * - ``clk`` pin to the lane taps
-     - 199.5 to 199.7 ps
-     - 121.5 to 121.7 ps
+     - 200.1 ps
+     - 121.8 to 121.9 ps
    * - spread of the four taps
-     - 0.2 ps
-     - 0.2 ps
+     - 0.1 ps
+     - 0.1 ps
    * - lane tap to the lane's registers
      - 229.0 to 311.4 ps
      - 131.2 to 195.9 ps
    * - ``clk`` pin to the spine's registers
-     - 435.5 to 480.7 ps
-     - 255.5 to 285.4 ps
+     - 435.6 to 479.6 ps
+     - 255.8 to 285.3 ps
    * - insertion delay, ``clk`` pin to the last register
-     - 511.1 ps
-     - 317.6 ps
+     - 511.5 ps
+     - 317.8 ps
    * - skew over every ``clk`` register, flat
-     - 82.5 ps
+     - 82.4 ps
      - 64.9 ps
 
 The specification's limits are 15 ps tap spread, 600 ps insertion delay and
@@ -429,8 +431,8 @@ The specification's limits are 15 ps tap spread, 600 ps insertion delay and
 register spread, since the spine's registers lie within the lanes' band.
 
 The port budgets count from the mean clock arrival at the block's registers, not
-from the ``clk`` pin. The spine's registers see ``clk`` 436.1 to 481.5 ps after
-the pin at SS and 255.5 to 285.4 ps at FF (runs/scan_link_margin.rst), so the chip must either balance its neighbours' clock to
+from the ``clk`` pin. The spine's registers see ``clk`` 435.6 to 479.6 ps after
+the pin at SS and 255.8 to 285.3 ps at FF (runs/shift_hold.rst), so the chip must either balance its neighbours' clock to
 them or count the difference into the neighbours' budget.
 
 The tree script, ``flow/htree.py``, builds the H-tree on the placed top. It
@@ -575,7 +577,10 @@ In mode ``shift`` the budgets above are the same and ``clk`` has a 10 ns period.
 scan budget of its clock, with setup and hold checked: ``rst_n`` 0 to 500 ps
 against ``clk``, ``ring_rst_n`` 0 to 4000 ps against ``ring_clk``. ``scan_en``
 enables chain 11 too, so it also has a delay of 0 to 4000 ps against
-``ring_clk``, which times its paths into the ``ring_clk`` registers.
+``ring_clk``, which times its paths into the ``ring_clk`` registers. At
+sign-off (runs/shift_hold.rst) the worst hold slack of these paths at FF is
++5.8 ps from ``rst_n``, +12.1 ps from ``ring_rst_n`` and +18.2 ps from
+``scan_en`` into the ``ring_clk`` registers.
 
 In both modes the register crossings between ``clk`` and ``ring_clk`` are
 bounded by one ``clk`` period, with no hold check.
@@ -650,19 +655,21 @@ Open items at hand-off
 ----------------------
 
 These stand in signoff/pending, or are weaknesses found in the flow. The figures
-are from the build of runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3);
+are from the build of runs/shift_hold.rst (RTL 3f22104, lane flow of 4aaaff3,
+top routed again at cc9ef87);
 figures elsewhere in this document that name earlier records were not measured
 again on it.
 
 * Both levels are signed off: ``signoff run`` gives SIGNOFF PASS for
   ``vpu_lane`` (setup +8.5 ps, hold +2.6 ps) and for ``vpu_top`` (setup
-  +15.5 ps at SS, hold +4.9 ps at FF, slew within its limit, IR drop 0.48% on
+  +5.6 ps at SS, hold +4.3 ps at FF, slew within its limit, IR drop 0.48% on
   VDD), recorded in runs/signoff.csv.
 * Both levels route without a violation; sign-off's routing check passes.
-* Flat timing with both levels' parasitics: setup +10.5 ps at SS and hold
-  +2.4 ps at FF, both on paths inside a lane; spine to lane +20.4 ps at FF.
+* Flat timing with both levels' parasitics: setup +5.6 ps at SS, on the spine
+  path that sign-off names, and hold +2.4 ps at FF on a path inside a lane;
+  spine to lane +20.5 ps at FF.
   Hold inside a lane reads 0.2 ps worse flat than in the lane's own sign-off.
 * The clock tree holds the specification's limits at SS and FF (see `Clock`_):
-  tap spread 0.2 ps, insertion 511.1 ps and flat skew 82.5 ps at SS.
+  tap spread 0.1 ps, insertion 511.5 ps and flat skew 82.4 ps at SS.
 * DRC over every window of the GDS has not been run to an end on either level;
   sign-off's drc checks a sample of windows (README).

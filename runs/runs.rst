@@ -534,3 +534,8 @@ Records:
 * `release_1_1.rst <release_1_1.rst>`_: the specification's additions of release
   1.1, both levels rebuilt from an empty build with the same figures, and their
   sign-off runs, own checks and release runs.
+* `shift_hold.rst <shift_hold.rst>`_: mode ``shift`` timing hold from the reset
+  pins and from ``scan_en`` into the ``ring_clk`` registers, the one miss it
+  found on the routed top, the top routed again with those paths in its repair,
+  and its sign-off runs (SIGNOFF PASS at both levels), own checks and release
+  runs.

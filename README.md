@@ -20,15 +20,18 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 Runs and their records are in [runs/](runs/runs.rst).
 
 **Both levels are signed off: `signoff run` gives SIGNOFF PASS for `vpu_lane` and
-for `vpu_top`** (recorded runs in a clean clone at 0e17745, on both levels built
-again from an empty `build/`, runs/release_1_1.rst; every figure as in the build of
-runs/scan_link_margin.rst). The own scripts pass on the same build: flat timing at
-SS and FF, the clock tree, the cell shares, scan shift and the four-state reset.
-`signoff run --release` passes on both levels too, and release 1.1 is tagged
-`v1.1` on the commit that carries these records (1.0, `v1.0`, had the same layout
-and an earlier specification). What stays open is in signoff/pending: the platform's DRC deck over every
-window of both GDS files has not run to an end (sign-off's drc on its sample of
-windows passes).
+for `vpu_top`** (recorded runs in a clean clone at cc9ef87, runs/shift_hold.rst).
+Mode `shift` times hold from `rst_n`, `ring_rst_n` and, into the `ring_clk`
+registers, `scan_en`, which bypass or cross the paths that mode `func` excepts;
+the top was routed again from its global route with those paths in its repair.
+The lane is the build of runs/release_1_1.rst. The own scripts pass on the same
+build: flat timing at SS and FF, the clock tree, the cell shares, scan shift and
+the four-state reset. `signoff run --release` passes on both levels too, and
+release 1.2 is tagged `v1.2` on the commit that carries these records. Release
+1.1 (`v1.1`) had the same lane and the top before this repair; 1.0 (`v1.0`) had
+the layout of 1.1 and an earlier specification. What stays open is in
+signoff/pending: the platform's DRC deck over every window of both GDS files has
+not run to an end (sign-off's drc on its sample of windows passes).
 
 The lane did not route at its first RTL freeze (18a7702,
 runs/lane_congestion.rst), where 41% of its wire was the forward network
@@ -38,13 +41,14 @@ load rows, and 19 lane ports are gone (doc/plan.rst, doc/design_review.rst rows 
 to F5, L1 and L2). With a new floorplan, power grid and pin order
 (runs/lane_floorplan.rst) the lane's outline, computed at 53% from the new
 netlist, is 110.592 x 144.72 um. In the signed-off build (flow of commit 4aaaff3,
-built from an empty `build/`) the top's global-route repair gives a 13 ps larger
+built from an empty `build/`, with the top routed again from its global route at
+cc9ef87) the top's global-route repair gives a 13 ps larger
 hold margin to the registers that capture the lanes' outputs and to scan data
 inputs whose capture clock comes over 20 ps after their launch
 (runs/hold_margin.rst, runs/scan_link_margin.rst), and repairs slew once more with
 M7's extracted capacitance; both levels route without a violation. Lane: setup
-+8.5 ps, hold +2.6 ps. Top: setup +15.5 ps at SS, hold +4.9 ps at FF, slew
-within its limit, IR drop 0.48%. runs/signoff.csv holds the figures of the
++8.5 ps, hold +2.6 ps. Top: setup +5.6 ps at SS, hold +4.3 ps at FF, slew
+within its limit, IR drop 0.48% (runs/shift_hold.rst). runs/signoff.csv holds the figures of the
 recorded runs (`make signoff-lane` and `make signoff-top` with `--record`).
 
 Targets and results
@@ -52,10 +56,11 @@ Targets and results
 
 Figures name the run and the RTL they come from. Timing at a flow stage is the
 stage's own report at the slow corner (hold at the fast corner); it is not
-sign-off timing. Routed and sign-off figures are from the build of
-runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3, both levels built from an
-empty `build/`; the lane's flow unchanged since fec57a7), which the build of
-runs/release_1_1.rst (0e17745) repeated with the same figures.
+sign-off timing. Routed and sign-off figures of the lane are from the build of
+runs/scan_link_margin.rst (RTL 3f22104, flow of 4aaaff3, built from an empty
+`build/`; the lane's flow unchanged since fec57a7), which runs/release_1_1.rst
+repeated; those of the top are from its route at cc9ef87 on that build
+(runs/shift_hold.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -69,7 +74,7 @@ runs/release_1_1.rst (0e17745) repeated with the same figures.
 | no control output unknown after reset | none | none in 400 cycles, every lane command bit watched | `scripts/sim_fourstate.sh`, 3f22104 |
 | cells per lane | about 38,000 planned (doc/plan.rst, Size by unit), at most 54,000 | 37,707 at synthesis | `make LEVEL=vpu_lane synth`, 3f22104 |
 | cells of the top's own logic | about 56,500 planned, at most 36,000 counted without buffers by the size check | 56,985 at synthesis; the size check passes | `signoff run`, runs/spine_balance.rst |
-| SLVT share of cells | at most 28% | lane 16.49%, 14.10% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/scan_link_margin.rst |
+| SLVT share of cells | at most 28% | lane 16.49%, 14.10% over the top with four lanes, routed | `scripts/cell_shares.py`, runs/shift_hold.rst |
 | lane starting utilization | 53% | 52.2% | `scripts/check_floorplan.py`, CI at 405b775 |
 | lane outline, area and height over width | at most 16,256 um2, 1.25 to 1.35 | 110.592 x 144.72 um, 16,005 um2, 1.309 | runs/lane_floorplan.rst, Makefile |
 | die area | at most 90,254 um2 | 301.536 x 295.920 um, 89,230 um2 (top placed around the rebuilt lane, 3f22104) | runs/top_prep.rst |
@@ -77,17 +82,18 @@ runs/release_1_1.rst (0e17745) repeated with the same figures.
 | lane global route | no overflow at an adjustment of 0.30 | none; M3 50.6%, 367,861 um (first freeze: 3,046 overflows at 0.25, 603,590 um) | runs/spine_balance.rst |
 | lane setup at SS with the router's parasitics | within 62.5 ps of the period | +25.8 ps after the stage's repair | runs/spine_balance.rst |
 | lane detailed route | no violation | 0 after 8 passes (first freeze 80,268 after one) | runs/spine_balance.rst |
-| top detailed route | no violation | 0 after 9 passes; sign-off's routing check passes | runs/scan_link_margin.rst |
-| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +15.5 ps at SS, hold +4.9 ps at FF | `signoff run`, runs/scan_link_margin.rst |
-| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.48% at sign-off | `signoff run`, runs/scan_link_margin.rst |
-| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.2 ps, 511.1 ps, 82.5 ps at SS (FF 0.2, 317.6, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/scan_link_margin.rst |
+| top detailed route | no violation | 0 after 8 passes; sign-off's routing check passes | runs/shift_hold.rst |
+| shift-mode hold from `rst_n`, `ring_rst_n`, and `scan_en` into `ring_clk` registers, at FF | no violation | +5.8 ps (`u_reset.rst_request`), +12.1 ps, +18.2 ps; -12.1 ps from `rst_n` before the repair | `signoff run`, runs/shift_hold.rst |
+| setup and hold at sign-off, SS and FF | no violation | lane +8.5 ps and +2.6 ps; top setup +5.6 ps at SS, hold +4.3 ps at FF | `signoff run`, runs/shift_hold.rst |
+| static IR drop | 1.5% lane, 1.5% top | lane 0.85%, top 0.48% at sign-off | `signoff run`, runs/shift_hold.rst |
+| H-tree tap spread, insertion delay, flat skew | 15 ps, 600 ps, 100 ps | 0.1 ps, 511.5 ps, 82.4 ps at SS (FF 0.1, 317.8, 64.9 ps) | `scripts/clock_tree_report.tcl`, runs/shift_hold.rst |
 | lane port register skew | 62.5 ps | 42.1 ps at sign-off | `signoff run`, runs/spine_balance.rst |
-| hold buffers | under 10% of cell area | lane 4.09%, 3.67% over the top with four lanes | `scripts/cell_shares.py`, runs/scan_link_margin.rst |
-| flat timing at SS and FF with parasitics | no violation | setup +10.5 ps at SS, hold +2.4 ps at FF (both inside a lane), +20.4 ps spine to lane at FF, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/scan_link_margin.rst |
-| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/scan_link_margin.rst |
-| slew at sign-off | at most 320 ps at SS | passes at both levels (top worst 315.3 ps, lane 278.4 ps) | `signoff run`, runs/scan_link_margin.rst |
-| DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/scan_link_margin.rst |
-| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks), **top PASS** (29 checks); with `--release` 29 and 30 | runs/signoff.csv, runs/release_1_1.rst |
+| hold buffers | under 10% of cell area | lane 4.09%, 3.67% over the top with four lanes | `scripts/cell_shares.py`, runs/shift_hold.rst |
+| flat timing at SS and FF with parasitics | no violation | setup +5.6 ps at SS (in the spine), hold +2.4 ps at FF (inside a lane), +20.5 ps spine to lane at FF, no lane-to-lane path | `scripts/flat_sta.tcl`, runs/shift_hold.rst |
+| scan shift through every chain | every bit after the chain's length | passed on the routed lane and top netlists | `scripts/scan_shift_sim.sh`, runs/shift_hold.rst |
+| slew at sign-off | at most 320 ps at SS | passes at both levels (top worst 314.9 ps, lane 278.4 ps) | `signoff run`, runs/shift_hold.rst |
+| DRC of the final GDS | no marker in a judged rule | sign-off's sample of windows passes on both levels; the deck over every window was **not run** (`make drc-full`, see below) | `signoff run`, runs/shift_hold.rst |
+| `signoff run` at every level | SIGNOFF PASS | **lane PASS** (28 checks), **top PASS** (29 checks); with `--release` 29 and 30 | runs/signoff.csv, runs/shift_hold.rst |
 
 Using it
 --------
@@ -133,11 +139,15 @@ registers that capture the lanes' outputs, and scan data inputs whose capture
 clock comes over 20 ps after their launch, get a 13 ps larger hold margin there,
 and slew is repaired once more with M7's extracted capacitance
 (`flow/route_global_top.tcl`, `scripts/layer_capacitance.py`,
-runs/hold_margin.rst, runs/scan_link_margin.rst). So both levels
+runs/hold_margin.rst, runs/scan_link_margin.rst), and the top's repair also times
+the `shift` paths from the reset pins and from `scan_en` into the `ring_clk`
+registers (`flow/shift_paths_top.tcl`, runs/shift_hold.rst). So both levels
 finish from their detailed route; the scripted ECO stage (`make eco`,
 `flow/eco.tcl`) stands apart, since its route step does not converge with this
 OpenROAD (runs/lane_eco.rst; on the top it broke 10,220 nets and crashed,
-runs/spine_balance.rst). Sign-off reads the routed lane's views. `make signoff`
+runs/spine_balance.rst). The stage stays in the tree, outside the default build
+and CI; it last ran on the top at 052ef53. Since cc9ef87 its repair also times the
+`shift` paths of `flow/shift_paths_top.tcl`; it has not run since. Sign-off reads the routed lane's views. `make signoff`
 takes hours and runs outside CI.
 
 Sign-off's drc runs the platform's deck on a sample of 10 um windows (36, or a
