@@ -625,7 +625,7 @@ Lane pipeline
 Every lane input is registered at the lane's edge. The lane command register
 (LC) holds a beat command in the cycle after the spine drives it, and the table
 counts in LC cycles, with ``c`` the cycle in which LC holds the command. The
-command encoding belongs to ``rtl/vpu_lane_pkg.sv``.
+command encoding is given in doc/interface.rst (Lane operations).
 
 .. list-table::
    :header-rows: 1
@@ -750,9 +750,10 @@ mask. Such a pair is outside the bound.
 A dependent beat whose first and second sources are both the loaded row
 (``vmul v2,v1,v1``) takes both from ``LDq``.
 
-Strided and indexed loads are not bounded. A beat of one reads the data memory
-one row at a time, once for each row that its elements fall in, so its time
-follows the addresses. The latency run measures unit-stride loads only.
+Strided and indexed loads are not bounded. A beat of one reads one row per
+access and serves in it the elements of that row that keep one rotation (a
+contiguous run, for instance), so its time follows the addresses. The latency
+run measures unit-stride loads only.
 
 
 Data memory
